@@ -345,23 +345,23 @@ host then drops reg_req, and the block drops reg_ack. The next request may be
 raised in the cycle after reg_ack is seen low. An access takes about ten cfg_clk
 cycles; the count is not fixed.
 
-=======  ====================  ====  ===========================================
-address  register              mode  function
-=======  ====================  ====  ===========================================
-0x00     ID                    RO    31:16 0x5346, 15:8 TRACKER_ENTRIES,
-                                     7:0 version 0x01
-0x04     WAY_ENABLE            RW    7:0 way enables, reset 0xFF
-0x08     TRACKER_LIMIT         RW    5:0 usable tracker entries, reset
-                                     TRACKER_ENTRIES; a larger value is read
-                                     back as written and acts as TRACKER_ENTRIES
-0x0C     ECC_CORRECTED         RC    15:0 corrected errors, saturating; any
-                                     write clears it
-0x10     ECC_UNCORRECTABLE     RC    15:0 double-bit errors, saturating; any
-                                     write clears it
-0x14     STATUS                mixed 0 uncorrectable error seen (write 1 to
-                                     clear), 1 initialization sweep busy (RO),
-                                     13:8 tracker entries in use (RO)
-=======  ====================  ====  ===========================================
+=======  ====================  =====  ===========================================
+address  register              mode   function
+=======  ====================  =====  ===========================================
+0x00     ID                    RO     31:16 0x5346, 15:8 TRACKER_ENTRIES,
+                                      7:0 version 0x01
+0x04     WAY_ENABLE            RW     7:0 way enables, reset 0xFF
+0x08     TRACKER_LIMIT         RW     5:0 usable tracker entries, reset
+                                      TRACKER_ENTRIES; a larger value is read
+                                      back as written and acts as TRACKER_ENTRIES
+0x0C     ECC_CORRECTED         RC     15:0 corrected errors, saturating; any
+                                      write clears it
+0x10     ECC_UNCORRECTABLE     RC     15:0 double-bit errors, saturating; any
+                                      write clears it
+0x14     STATUS                mixed  0 uncorrectable error seen (write 1 to
+                                      clear), 1 initialization sweep busy (RO),
+                                      13:8 tracker entries in use (RO)
+=======  ====================  =====  ===========================================
 
 Other addresses read 0 and ignore writes. Bits 1:0 of reg_addr are ignored.
 Unused bits read 0. Way enables steer only the choice of a way to fill. A line

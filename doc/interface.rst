@@ -139,8 +139,9 @@ other             4-15  ignored: answered GO, no state change
 READ and READ_OWN are reads. A read that is admitted takes one tracker entry
 and goes to memory once its result allows (GO or SHARED at once, DEFER after
 its defer reply). It retires on its memory completion. WRITEBACK, EVICT and the
-other codes take no tracker entry, claim no queue slot, are never refused for
-room and never deferred.
+other codes take no tracker entry, claim no queue slot, are not compared with
+the tracker, and are never retried or deferred. The other codes also write
+nothing and count no error.
 
 Results
 -------
@@ -185,7 +186,8 @@ Decision
 The lookup of a request from bus b (the other bus is o) to line A takes these
 steps in order, on the filter state left by all older lookups.
 
-1. Tracker compare. The request is compared against every valid tracker entry.
+1. Tracker compare (reads only). The request is compared against every valid
+   tracker entry.
    A read of bus b to line A gives RETRY (conflict). A read of bus o to line A,
    or a victim entry of line A, is a *wait entry*.
 2. Admission (reads only). The request must find room, see Admission. If not,
@@ -203,12 +205,16 @@ steps in order, on the filter state left by all older lookups.
      among enabled ways. If the chosen way is valid its line is the *victim*.
 
    For WRITEBACK and EVICT that hit, b's presence bit is cleared, and the way
-   becomes INVALID when no bit is left. A miss changes nothing. The result is GO.
+   becomes INVALID when no bit is left (the tag is kept in the word). A miss
+   changes nothing. The result is GO.
 4. Victim compare. A victim that matches a valid tracker entry (any kind, any
    bus), or the line of any lookup younger than this one still in the pipeline
-   (stages L1 to L3), is not evicted: the request gives RETRY.
+   (stages L1 to L3, whatever its type or fate), is not evicted: the request
+   gives RETRY.
 5. Victim eviction. The victim's line gets a victim entry in the tracker and an
    invalidate snoop (back-invalidation) to each bus whose presence bit it had.
+   A victim with neither presence bit (only a planted word can be one) still
+   takes a victim entry, which retires at the next edge.
 6. Deferral. An admitted read with at least one wait entry gives DEFER instead
    of GO or SHARED. The filter update and snoops of step 3 still happen. Its
    deferred ID is pushed into bus b's defer-reply queue with the set of its wait
@@ -321,7 +327,8 @@ line with bits 11:9 equal to slice_id. After a snoop has been taken, the bus
 raises fsbN_snp_done for one cycle when the line is invalid (or shared, for a
 share snoop) in all caches on that bus and any write-back of it is ordered at
 memory ahead of later reads. Done pulses come in the order the snoops were
-taken, one each, at the earliest one edge after the transfer. When done is
+taken, one each, at the earliest one edge after the transfer. A done with no
+taken snoop waiting for it is ignored. When done is
 sampled at edge k the slot is free at edge k+1, and a back-invalidation counts
 towards its victim entry's retirement at edge k+1.
 
@@ -354,9 +361,9 @@ address  register              mode   function
 0x08     TRACKER_LIMIT         RW     5:0 usable tracker entries, reset
                                       TRACKER_ENTRIES; a larger value is read
                                       back as written and acts as TRACKER_ENTRIES
-0x0C     ECC_CORRECTED         RC     15:0 corrected errors, saturating; any
+0x0C     ECC_CORRECTED         RO     15:0 corrected errors, saturating; any
                                       write clears it
-0x10     ECC_UNCORRECTABLE     RC     15:0 double-bit errors, saturating; any
+0x10     ECC_UNCORRECTABLE     RO     15:0 double-bit errors, saturating; any
                                       write clears it
 0x14     STATUS                mixed  0 uncorrectable error seen (write 1 to
                                       clear), 1 initialization sweep busy (RO),
@@ -368,7 +375,8 @@ Unused bits read 0. Way enables steer only the choice of a way to fill. A line
 in a disabled way is still found by lookups and can be given up by WRITEBACK
 or EVICT.
 
-err_uncorrectable follows STATUS bit 0.
+err_uncorrectable is the STATUS bit 0 flip-flop, so it rises right after edge 5
+of the lookup that counts the error. Reading a counter does not clear it.
 
 Error protection
 ----------------
@@ -409,7 +417,9 @@ error is a corrected error and the tree is taken as 0.
 
 An admitted lookup that does not give RETRY writes back, at L5, every way that
 it changes and every way and pseudo-LRU word in which it found an error, with
-correct check bits (an uncorrectable word is written INVALID). Only such a
+correct check bits (an uncorrectable word is written as the all-zero word, and a
+state code 3 is written as OWNED). Every admitted read that is not retried
+writes its pseudo-LRU word. Only such a
 lookup counts the errors it found. A lookup within four of an older lookup to
 the same set sees that lookup's update in place of the SRAM word, and errors in
 a word that is replaced are not counted. So every error is counted once, by the
@@ -432,8 +442,8 @@ When the core leaves reset every way word and pseudo-LRU word is written 0 (an
 invalid way with correct check bits), one set per cycle, 512 cycles. rst_core_n
 passes a two-flop synchronizer, so when it is sampled high at edge r the core
 leaves reset at edge r+1. Sets are written at edges r+2 to r+513. fsb0_req_ready
-and fsb1_req_ready can first be 1 after edge r+514. STATUS bit 1 is 1 until
-then.
+and fsb1_req_ready can first be 1 after edge r+514. STATUS bit 1 falls at edge
+r+513.
 
 Resets
 ------
@@ -444,7 +454,9 @@ in reset no port on that domain accepts a transfer and its valid outputs are 0.
 Core reset. rst_core_n clears the tracker, the queues, the pipeline, the
 register file and the counters, and starts the initialization sweep. Requests
 taken before or while the core is in reset get no result, deferred IDs already
-queued are never released and queued snoops are never sent. Because the filter
+queued are never released and queued snoops are never sent. A defer reply or
+snoop already in a bus port's output register stays there until the bus takes
+it, because that register is on the bus clock and only a bus reset clears it. Because the filter
 restarts empty, the hub must, before it sends requests after a core reset,
 write back and invalidate the caches on both buses and end every deferred
 transaction that the block had not released. A core reset alone with caches
@@ -485,13 +497,16 @@ BIST
 ----
 
 BIST access is on core_clk. bist_en must be raised only while the block is idle
-(no request in flight, queues empty). While bist_en is 1 both request readies
-are 0, the SRAMs' BIST inputs are selected, and the lookup pipeline does not use
+(no request in flight, queues empty). bist_en is registered, so when it is
+sampled 1 at edge k both request readies are 0 after edge k+1 and stay 0 while
+it is 1. The SRAMs' BIST inputs are selected, and the lookup pipeline does not use
 the SRAMs. bist_we writes bist_wdata to word bist_addr of SRAM bist_sel
 (bits 15:0 for the pseudo-LRU SRAM). bist_re reads it: the pins are registered
 at edge k, the SRAM is accessed at edge k+1, and the word is on bist_rdata after
-edge k+3 and held until the next read. After bist_en falls, lookups use the
-words as written, check bits included, which is how errors are planted for test.
+edge k+3 and held until the next read. A read and a write of one word at one
+edge return the old word. Selects 9 to 15 read 0 and ignore writes. A core
+reset clears bist_rdata. After bist_en falls, lookups use the words as written,
+check bits included, which is how errors are planted for test.
 
 Where requests meet
 -------------------

@@ -1,0 +1,510 @@
+module sf_decision
+  import sf_pkg::*;
+#(
+  parameter int ENTRIES = 32,
+  localparam int ENTRY_BITS = $clog2(ENTRIES)
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic [1:0]            bus_reset,
+  input  logic [WAYS-1:0]       way_enable,
+
+  // lookup in L1
+  input  logic                  issue_valid,
+  input  logic                  issue_bus,
+  input  logic [3:0]            issue_type,
+  input  logic [LINE_BITS-1:0]  issue_line,
+  input  logic [1:0]            issue_agent,
+  input  logic [7:0]            issue_did,
+
+  // L3 merge and L4 forwarding
+  output logic [2:0]            merge_select,
+  output logic                  forward,
+
+  // set images in L4, merged in L3 and forwarded from the lookup ahead
+  input  logic [DATA_BITS-1:0]  merged_words [WAYS],
+  input  logic [DATA_BITS-1:0]  forward_words [WAYS],
+  input  logic [WAYS-1:0]       corrected,
+  input  logic [WAYS-1:0]       uncorrectable,
+  input  logic [PLRU_BITS-1:0]  merged_tree,
+  input  logic [PLRU_BITS-1:0]  forward_tree,
+  input  logic                  plru_error,
+
+  // tracker
+  input  logic                  l4_admitted,
+  input  logic                  l4_refused,
+  input  logic                  l4_deferred,
+  input  logic                  l4_cancelled,
+  input  logic [ENTRY_BITS-1:0] l4_entry,
+  output logic                  l4_release,
+  output logic [LINE_BITS-1:0]  victim_line,
+  input  logic                  victim_hit,
+  input  logic [ENTRY_BITS-1:0] victim_entry,
+  output logic                  victim_candidate,
+  output logic                  victim_allocate,
+  output logic [1:0]            victim_present,
+  output logic [ENTRIES-1:0]    drop_release,
+
+  // update written at L5
+  output logic [WAYS-1:0]       update_way,
+  output logic [DATA_BITS-1:0]  update_word,
+  output logic [WAYS-1:0]       update_write,
+  output logic [PLRU_BITS-1:0]  update_tree,
+  output logic                  plru_write,
+  output logic [SET_BITS-1:0]   update_set,
+  output logic                  update_valid,
+
+  // results
+  output logic [1:0]            rsp_load,
+  output logic [7:0]            rsp_did,
+  output logic [1:0]            rsp_agent,
+  output logic [1:0]            rsp_result,
+
+  // queue pushes
+  output logic [1:0]            snoop_push,
+  output logic [LINE_BITS-1:0]  snoop_line,
+  output logic                  snoop_kind,
+  output logic                  snoop_backinval,
+  output logic [ENTRY_BITS-1:0] snoop_victim,
+  output logic [1:0]            defer_push,
+  output logic [7:0]            defer_did,
+  output logic [1:0]            defer_agent,
+
+  // error counts
+  output logic [3:0]            corrected_count,
+  output logic [3:0]            uncorrectable_count
+);
+
+  function automatic logic [WAYS-1:0] lowest_one(input logic [WAYS-1:0] bits);
+    return bits & (~bits + WAYS'(1));
+  endfunction
+
+  function automatic logic [2:0] way_index(input logic [WAYS-1:0] onehot);
+    logic [2:0] index;
+    index = '0;
+    for (int i = 0; i < WAYS; i++) begin
+      if (onehot[i]) begin
+        index = index | 3'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  // Follow the tree from bit 0, taking the other half at a node whose
+  // chosen half has no enabled way.
+  function automatic logic [2:0] plru_victim(input logic [PLRU_BITS-1:0] tree,
+                                             input logic [WAYS-1:0] enable);
+    logic [3:0] pair_enable;
+    logic [1:0] half_enable;
+    logic       half;
+    logic       pair;
+    logic       leaf;
+    for (int p = 0; p < 4; p++) begin
+      pair_enable[p] = enable[2 * p] || enable[2 * p + 1];
+    end
+    half_enable = {pair_enable[3] || pair_enable[2], pair_enable[1] || pair_enable[0]};
+    half = half_enable[tree[0]] ? tree[0] : !tree[0];
+    pair = half ? tree[2] : tree[1];
+    if (!pair_enable[{half, pair}]) begin
+      pair = !pair;
+    end
+    leaf = tree[3 + int'({half, pair})];
+    if (!enable[{half, pair, leaf}]) begin
+      leaf = !leaf;
+    end
+    return {half, pair, leaf};
+  endfunction
+
+  // point every node on the path of the way at the other half
+  function automatic logic [PLRU_BITS-1:0] plru_touch(input logic [PLRU_BITS-1:0] tree,
+                                                      input logic [2:0] way);
+    logic [PLRU_BITS-1:0] touched;
+    touched = tree;
+    touched[0] = !way[2];
+    if (way[2]) begin
+      touched[2] = !way[1];
+    end else begin
+      touched[1] = !way[1];
+    end
+    touched[3 + int'(way[2:1])] = !way[0];
+    return touched;
+  endfunction
+
+  // lookup stages L2 to L4
+  logic                 l2_valid;
+  logic                 l2_bus;
+  logic [3:0]           l2_type;
+  logic [1:0]           l2_agent;
+  logic [7:0]           l2_did;
+  logic [LINE_BITS-1:0] l2_line;
+  logic                 l2_dropped;
+  logic                 l3_valid;
+  logic                 l3_bus;
+  logic [3:0]           l3_type;
+  logic [1:0]           l3_agent;
+  logic [7:0]           l3_did;
+  logic [LINE_BITS-1:0] l3_line;
+  logic                 l3_dropped;
+  logic                 l4_valid;
+  logic                 l4_bus;
+  logic [3:0]           l4_type;
+  logic [1:0]           l4_agent;
+  logic [7:0]           l4_did;
+  logic [LINE_BITS-1:0] l4_line;
+  logic                 l4_dropped;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      l2_valid <= 1'b0;
+      l3_valid <= 1'b0;
+      l4_valid <= 1'b0;
+    end else begin
+      l2_valid <= issue_valid;
+      l3_valid <= l2_valid;
+      l4_valid <= l3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    l2_bus <= issue_bus;
+    l2_type <= issue_type;
+    l2_agent <= issue_agent;
+    l2_did <= issue_did;
+    l2_line <= issue_line;
+    l2_dropped <= bus_reset[issue_bus];
+
+    l3_bus <= l2_bus;
+    l3_type <= l2_type;
+    l3_agent <= l2_agent;
+    l3_did <= l2_did;
+    l3_line <= l2_line;
+    l3_dropped <= l2_dropped || bus_reset[l2_bus];
+
+    l4_bus <= l3_bus;
+    l4_type <= l3_type;
+    l4_agent <= l3_agent;
+    l4_did <= l3_did;
+    l4_line <= l3_line;
+    l4_dropped <= l3_dropped || bus_reset[l3_bus];
+  end
+
+  // update history
+  logic [SET_BITS-1:0] update_set_q;
+  logic                history1_valid;
+  logic [SET_BITS-1:0] history1_set;
+  logic                history2_valid;
+  logic                writer;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      update_valid <= 1'b0;
+      history1_valid <= 1'b0;
+      history2_valid <= 1'b0;
+    end else begin
+      update_valid <= writer;
+      history1_valid <= update_valid;
+      history2_valid <= history1_valid;
+    end
+    update_set_q <= l4_line[SET_BITS-1:0];
+    history1_set <= update_set_q;
+  end
+
+  // Set compares are made one stage early, against the entry that each
+  // history position will hold in the next cycle.
+  logic l3_match_update;
+  logic l3_match_history1;
+  logic l3_match_history2;
+  logic l4_match_update;
+
+  always_ff @(posedge clk) begin
+    l3_match_update <= l2_line[SET_BITS-1:0] == l4_line[SET_BITS-1:0];
+    l3_match_history1 <= l2_line[SET_BITS-1:0] == update_set_q;
+    l3_match_history2 <= l2_line[SET_BITS-1:0] == history1_set;
+    l4_match_update <= l3_line[SET_BITS-1:0] == l4_line[SET_BITS-1:0];
+  end
+
+  assign merge_select[0] = l3_match_update && update_valid;
+  assign merge_select[1] = l3_match_history1 && history1_valid && !merge_select[0];
+  assign merge_select[2] = l3_match_history2 && history2_valid && !merge_select[0] && !merge_select[1];
+  assign forward = l4_match_update && update_valid;
+
+  // forwarding and error flags of replaced words
+  logic [DATA_BITS-1:0] words [WAYS];
+  logic [PLRU_BITS-1:0] lookup_tree;
+  logic [WAYS-1:0]      corrected_kept;
+  logic [WAYS-1:0]      uncorrectable_kept;
+  logic                 plru_error_kept;
+
+  always_comb begin
+    for (int i = 0; i < WAYS; i++) begin
+      words[i] = forward ? forward_words[i] : merged_words[i];
+    end
+  end
+
+  assign lookup_tree = forward ? forward_tree : merged_tree;
+  assign corrected_kept = forward ? '0 : corrected;
+  assign uncorrectable_kept = forward ? '0 : uncorrectable;
+  assign plru_error_kept = plru_error && !forward;
+
+  // tag compare
+  logic [TAG_BITS-1:0] l4_tag;
+  logic [SET_BITS-1:0] l4_set;
+  logic [WAYS-1:0]     tag_hit;
+  logic [WAYS-1:0]     hit_way;
+  logic                hit;
+  way_data_t           hit_data;
+
+  assign l4_tag = l4_line[LINE_BITS-1:SET_BITS];
+  assign l4_set = l4_line[SET_BITS-1:0];
+
+  always_comb begin
+    for (int i = 0; i < WAYS; i++) begin
+      tag_hit[i] = words[i][FIELD_STATE +: 2] != STATE_INVALID && words[i][TAG_BITS-1:0] == l4_tag;
+    end
+  end
+
+  assign hit = |tag_hit;
+  assign hit_way = lowest_one(tag_hit);
+
+  always_comb begin
+    hit_data = '0;
+    for (int i = 0; i < WAYS; i++) begin
+      if (hit_way[i]) begin
+        hit_data = hit_data | words[i];
+      end
+    end
+  end
+
+  // The way to fill is chosen from the merged and the forwarded image in
+  // parallel, so the victim compare does not wait for the forwarding mux.
+  logic [WAYS-1:0] merged_valid;
+  logic [WAYS-1:0] forwarded_valid;
+  logic [WAYS-1:0] merged_free;
+  logic [WAYS-1:0] forwarded_free;
+  logic [WAYS-1:0] merged_fill;
+  logic [WAYS-1:0] forwarded_fill;
+  logic [WAYS-1:0] fill_way;
+  logic            victim_exists;
+  way_data_t       merged_fill_data;
+  way_data_t       forwarded_fill_data;
+  way_data_t       fill_data;
+
+  always_comb begin
+    for (int i = 0; i < WAYS; i++) begin
+      merged_valid[i] = merged_words[i][FIELD_STATE +: 2] != STATE_INVALID;
+      forwarded_valid[i] = forward_words[i][FIELD_STATE +: 2] != STATE_INVALID;
+    end
+  end
+
+  assign merged_free = ~merged_valid & way_enable;
+  assign forwarded_free = ~forwarded_valid & way_enable;
+  assign merged_fill = |merged_free ? lowest_one(merged_free) : WAYS'(1) << plru_victim(merged_tree, way_enable);
+  assign forwarded_fill = |forwarded_free ? lowest_one(forwarded_free) : WAYS'(1) << plru_victim(forward_tree, way_enable);
+
+  always_comb begin
+    merged_fill_data = '0;
+    forwarded_fill_data = '0;
+    for (int i = 0; i < WAYS; i++) begin
+      if (merged_fill[i]) begin
+        merged_fill_data = merged_fill_data | merged_words[i];
+      end
+      if (forwarded_fill[i]) begin
+        forwarded_fill_data = forwarded_fill_data | forward_words[i];
+      end
+    end
+  end
+
+  assign fill_way = forward ? forwarded_fill : merged_fill;
+  assign fill_data = forward ? forwarded_fill_data : merged_fill_data;
+  assign victim_exists = |way_enable && !(forward ? |forwarded_free : |merged_free);
+
+  // filter outcome of a read
+  logic       l4_read;
+  logic       l4_read_own;
+  logic       l4_give_up;
+  logic [1:0] bus_bit;
+  logic       other_present;
+  logic       hit_owned;
+  way_data_t  read_data;
+  logic [1:0] read_result;
+  logic       cross_snoop;
+
+  assign l4_read = l4_type == TYPE_READ || l4_type == TYPE_READ_OWN;
+  assign l4_read_own = l4_type == TYPE_READ_OWN;
+  assign l4_give_up = l4_type == TYPE_WRITEBACK || l4_type == TYPE_EVICT;
+  assign bus_bit = l4_bus ? 2'b10 : 2'b01;
+  assign other_present = l4_bus ? hit_data.present[0] : hit_data.present[1];
+  assign hit_owned = hit_data.state == STATE_OWNED;
+
+  always_comb begin
+    read_data.tag = l4_tag;
+    read_data.state = STATE_OWNED;
+    read_data.present = bus_bit;
+    read_result = RESULT_GO;
+    cross_snoop = 1'b0;
+    if (hit && !other_present) begin
+      read_data.state = hit_owned ? STATE_OWNED : STATE_SHARED;
+      read_data.present = hit_owned ? bus_bit : hit_data.present | bus_bit;
+    end else if (hit && !l4_read_own) begin
+      read_data.state = STATE_SHARED;
+      read_data.present = 2'b11;
+      read_result = RESULT_SHARED;
+      cross_snoop = hit_owned;
+    end else if (hit) begin
+      cross_snoop = 1'b1;
+    end
+  end
+
+  // outcome of a WRITEBACK or EVICT
+  way_data_t give_up_data;
+
+  always_comb begin
+    give_up_data = hit_data;
+    give_up_data.present = hit_data.present & ~bus_bit;
+    if (give_up_data.present == 2'b00) begin
+      give_up_data.state = STATE_INVALID;
+    end
+  end
+
+  // victim compare and retry
+  logic l4_dropped_now;
+  logic line_conflict;
+  logic read_retry;
+  logic read_done;
+  logic give_up_done;
+
+  assign victim_line = {fill_data.tag, l4_set};
+  assign victim_present = fill_data.present;
+  assign line_conflict = (issue_valid && issue_line == victim_line)
+                      || (l2_valid && l2_line == victim_line)
+                      || (l3_valid && l3_line == victim_line);
+
+  assign l4_dropped_now = l4_dropped || bus_reset[l4_bus];
+  assign read_retry = l4_cancelled || l4_dropped_now
+                   || (!hit && (way_enable == '0 || (victim_exists && (victim_hit || line_conflict))));
+  assign read_done = l4_admitted && !read_retry;
+  assign l4_release = l4_admitted && read_retry;
+  assign give_up_done = l4_valid && l4_give_up && !l4_refused && !l4_dropped_now;
+  assign writer = read_done || give_up_done;
+  assign victim_candidate = l4_admitted && !hit && victim_exists;
+  assign victim_allocate = read_done && !hit && victim_exists;
+
+  // Update written at L5. A way is written only when it changes or held an
+  // error, and the write enables are qualified with the outcome in L5.
+  logic [WAYS-1:0] read_way;
+  way_data_t       old_data;
+  logic            changed;
+
+  assign read_way = hit ? hit_way : fill_way;
+  assign update_way = l4_read ? read_way : (l4_give_up ? hit_way : '0);
+  assign update_word = l4_read ? read_data : give_up_data;
+  assign old_data = l4_read && !hit ? fill_data : hit_data;
+  assign changed = update_word != old_data;
+  assign update_write = (update_way & {WAYS{changed}}) | corrected_kept | uncorrectable_kept;
+  assign update_tree = l4_read ? plru_touch(lookup_tree, way_index(read_way)) : lookup_tree;
+  assign plru_write = l4_read || plru_error_kept;
+  assign update_set = l4_set;
+
+  // queue pushes
+  assign snoop_line = hit ? l4_line : victim_line;
+  assign snoop_kind = hit && !l4_read_own ? SNOOP_SHARE : SNOOP_INVALIDATE;
+  assign snoop_backinval = !hit;
+  assign snoop_victim = victim_entry;
+
+  // A lookup of a bus in reset is dropped, so the bus reset term is
+  // redundant for the defer push. It lets synthesis see that no push meets
+  // a queue flush, which removes a false path through the flush logic.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      snoop_push[b] = !bus_reset[b] && read_done
+                   && ((cross_snoop && l4_bus != 1'(b)) || (victim_allocate && victim_present[b]));
+      defer_push[b] = !bus_reset[b] && read_done && l4_deferred && l4_bus == 1'(b);
+    end
+  end
+
+  assign defer_did = l4_did;
+  assign defer_agent = l4_agent;
+
+  // error counts
+  always_comb begin
+    corrected_count = 4'(plru_error_kept);
+    uncorrectable_count = '0;
+    for (int i = 0; i < WAYS; i++) begin
+      corrected_count = corrected_count + 4'(corrected_kept[i]);
+      uncorrectable_count = uncorrectable_count + 4'(uncorrectable_kept[i]);
+    end
+    if (!writer) begin
+      corrected_count = '0;
+      uncorrectable_count = '0;
+    end
+  end
+
+  // result register
+  logic                  result_valid;
+  logic                  result_bus;
+  logic                  result_release;
+  logic [ENTRY_BITS-1:0] result_entry;
+  logic [1:0]            result_code;
+
+  always_comb begin
+    result_code = RESULT_GO;
+    if (l4_refused || (l4_admitted && read_retry)) begin
+      result_code = RESULT_RETRY;
+    end else if (l4_read && l4_deferred) begin
+      result_code = RESULT_DEFER;
+    end else if (l4_read) begin
+      result_code = read_result;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_valid <= 1'b0;
+      result_release <= 1'b0;
+    end else begin
+      result_valid <= l4_valid && !l4_dropped_now;
+      result_release <= read_done && !l4_deferred;
+    end
+    result_bus <= l4_bus;
+    result_entry <= l4_entry;
+    rsp_did <= l4_did;
+    rsp_agent <= l4_agent;
+    rsp_result <= result_code;
+  end
+
+  assign rsp_load[0] = result_valid && !result_bus && !bus_reset[0];
+  assign rsp_load[1] = result_valid && result_bus && !bus_reset[1];
+
+  // A GO or SHARED result lost to a bus reset will get no completion, so
+  // its read entry is freed here.
+  logic [1:0]            port_release;
+  logic [ENTRY_BITS-1:0] port_entry [2];
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (rst) begin
+        port_release[b] <= 1'b0;
+      end else begin
+        port_release[b] <= rsp_load[b] && result_release;
+      end
+      port_entry[b] <= result_entry;
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      drop_release[e] = (result_valid && result_release && bus_reset[result_bus] && result_entry == ENTRY_BITS'(e))
+                     || (port_release[0] && bus_reset[0] && port_entry[0] == ENTRY_BITS'(e))
+                     || (port_release[1] && bus_reset[1] && port_entry[1] == ENTRY_BITS'(e));
+    end
+  end
+
+  // invariants
+  assert property (@(posedge clk) disable iff (rst) (update_way & (update_way - 1'b1)) == '0)
+    else $error("more than one way updated");
+  assert property (@(posedge clk) disable iff (rst) !l4_admitted || (l4_valid && l4_read))
+    else $error("admitted lookup is not a read");
+  assert property (@(posedge clk) disable iff (rst) (merge_select & (merge_select - 1'b1)) == '0)
+    else $error("merge from more than one history entry");
+
+endmodule

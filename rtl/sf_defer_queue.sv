@@ -1,0 +1,151 @@
+module sf_defer_queue #(
+  parameter int TRACKER_ENTRIES = 32,
+  localparam int ENTRY_BITS = $clog2(TRACKER_ENTRIES)
+) (
+  input  logic                       clk,
+  input  logic                       rst,
+  input  logic                       flush,
+  input  logic                       scan_en,
+
+  // push at the end of l4
+  input  logic                       push,
+  input  logic [7:0]                 push_did,
+  input  logic [1:0]                 push_agent,
+  input  logic [TRACKER_ENTRIES-1:0] push_wait,
+  input  logic [ENTRY_BITS-1:0]      push_entry,
+  input  logic [TRACKER_ENTRIES-1:0] retire,
+
+  // output register in the bus port
+  input  logic                       dfr_free,
+  output logic                       dfr_load,
+  output logic [7:0]                 dfr_load_did,
+  output logic [1:0]                 dfr_load_agent,
+
+  output logic [4:0]                 free_slots,
+  output logic [TRACKER_ENTRIES-1:0] flush_free
+);
+
+  localparam int DEPTH = 16;
+
+  logic [7:0]                 did    [DEPTH];
+  logic [1:0]                 agent  [DEPTH];
+  logic [ENTRY_BITS-1:0]      entry  [DEPTH];
+  logic [TRACKER_ENTRIES-1:0] waiting[DEPTH];
+  logic [DEPTH-1:0]           ripe;
+  logic [DEPTH-1:0]           occupied;
+  logic [3:0]                 head;
+  logic [3:0]                 tail;
+  logic [4:0]                 count;
+  logic                       held;
+  logic [3:0]                 load_slot;
+  logic                       unsent;
+  logic                       eligible;
+  logic                       transfer;
+  logic                       wait_gclk;
+
+  // the oldest slot stays occupied until its reply leaves the output register
+  assign load_slot = head + 4'(held);
+  assign unsent    = count > 5'(held);
+  assign eligible  = ripe[load_slot] & ~|waiting[load_slot];
+  assign dfr_load  = unsent & eligible & dfr_free & ~flush;
+  assign transfer  = held & dfr_free;
+
+  assign dfr_load_did   = did[load_slot];
+  assign dfr_load_agent = agent[load_slot];
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      head  <= '0;
+      tail  <= '0;
+      count <= '0;
+      held  <= 1'b0;
+    end else begin
+      if (push) begin
+        tail <= tail + 4'd1;
+      end
+      if (transfer) begin
+        head <= head + 4'd1;
+      end
+      count <= count + 5'(push) - 5'(transfer);
+      if (dfr_free) begin
+        held <= dfr_load;
+      end
+    end
+  end
+
+  assign free_slots = 5'(DEPTH) - count;
+
+  // a slot ripens at the edge after its push, which keeps a reply at least
+  // one cycle behind its own result
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      ripe[i] <= !(push && tail == 4'(i));
+    end
+  end
+
+  // wait sets
+  sf_clock_gate u_wait_gate (
+    .clk        (clk),
+    .enable     (push | (|retire)),
+    .test_enable(scan_en),
+    .gclk       (wait_gclk)
+  );
+
+  always_ff @(posedge wait_gclk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (push && tail == 4'(i)) begin
+        waiting[i] <= push_wait & ~retire;
+      end else begin
+        waiting[i] <= waiting[i] & ~retire;
+      end
+    end
+  end
+
+  // deferred ids
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    logic                  write;
+    logic                  gclk;
+    logic [7:0]            stored_did;
+    logic [1:0]            stored_agent;
+    logic [ENTRY_BITS-1:0] stored_entry;
+    logic [3:0]            offset;
+
+    assign write = push && tail == 4'(i);
+
+    sf_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (write),
+      .test_enable(scan_en),
+      .gclk       (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      stored_did   <= push_did;
+      stored_agent <= push_agent;
+      stored_entry <= push_entry;
+    end
+
+    assign did[i]      = stored_did;
+    assign agent[i]    = stored_agent;
+    assign entry[i]    = stored_entry;
+    assign offset      = 4'(i) - head;
+    assign occupied[i] = {1'b0, offset} < count;
+  end
+
+  // a bus reset frees the entries of all deferred reads still held, the one
+  // in the output register and the one pushed at that edge included
+  always_comb begin
+    flush_free = '0;
+    if (flush) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (occupied[i]) begin
+          flush_free[entry[i]] = 1'b1;
+        end
+      end
+      if (push) begin
+        flush_free[push_entry] = 1'b1;
+      end
+    end
+  end
+
+endmodule

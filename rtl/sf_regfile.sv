@@ -1,0 +1,195 @@
+module sf_regfile #(
+  parameter int TRACKER_ENTRIES = 32
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+
+  // handshake with the register port
+  input  logic        req_level,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [31:0] wdata,
+  output logic        ack_level,
+  output logic [31:0] rdata,
+
+  // controls
+  output logic [7:0]  way_enable,
+  output logic [5:0]  tracker_limit,
+  output logic        err_uncorrectable,
+
+  // status
+  input  logic [3:0]  corrected_count,
+  input  logic [3:0]  uncorrectable_count,
+  input  logic [5:0]  tracker_in_use,
+  input  logic        sweep_busy
+);
+
+  localparam logic [5:0] ADDR_ID                = 6'h00;
+  localparam logic [5:0] ADDR_WAY_ENABLE        = 6'h01;
+  localparam logic [5:0] ADDR_TRACKER_LIMIT     = 6'h02;
+  localparam logic [5:0] ADDR_ECC_CORRECTED     = 6'h03;
+  localparam logic [5:0] ADDR_ECC_UNCORRECTABLE = 6'h04;
+  localparam logic [5:0] ADDR_STATUS            = 6'h05;
+
+  localparam logic [31:0] ID_VALUE = {16'h5346, 8'(TRACKER_ENTRIES), 8'h01};
+
+  logic        req_sync;
+  logic        access;
+  logic        write;
+  logic [5:0]  word;
+  logic        write_way_enable;
+  logic        write_tracker_limit;
+  logic        clear_corrected;
+  logic        clear_uncorrectable;
+  logic        clear_sticky;
+  logic [5:0]  limit_written;
+  logic [15:0] corrected;
+  logic [15:0] uncorrectable;
+  logic [16:0] corrected_sum;
+  logic [16:0] uncorrectable_sum;
+  logic [31:0] read_value;
+  logic        way_gclk;
+  logic        limit_gclk;
+  logic        corrected_gclk;
+  logic        uncorrectable_gclk;
+  logic        rdata_gclk;
+
+  sf_sync_bit u_req_sync (
+    .clk(clk),
+    .d  (req_level),
+    .q  (req_sync)
+  );
+
+  // we, addr and wdata are held by the cfg side while req_level is high
+  assign access = req_sync & ~ack_level;
+  assign write  = access & we;
+  assign word   = addr[7:2];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ack_level <= 1'b0;
+    end else begin
+      ack_level <= req_sync;
+    end
+  end
+
+  assign write_way_enable      = write && word == ADDR_WAY_ENABLE;
+  assign write_tracker_limit   = write && word == ADDR_TRACKER_LIMIT;
+  assign clear_corrected       = write && word == ADDR_ECC_CORRECTED;
+  assign clear_uncorrectable   = write && word == ADDR_ECC_UNCORRECTABLE;
+  assign clear_sticky          = write && word == ADDR_STATUS && wdata[0];
+
+  // way enables
+  sf_clock_gate u_way_gate (
+    .clk        (clk),
+    .enable     (rst | write_way_enable),
+    .test_enable(scan_en),
+    .gclk       (way_gclk)
+  );
+
+  always_ff @(posedge way_gclk) begin
+    if (rst) begin
+      way_enable <= 8'hFF;
+    end else begin
+      way_enable <= wdata[7:0];
+    end
+  end
+
+  // tracker limit
+  sf_clock_gate u_limit_gate (
+    .clk        (clk),
+    .enable     (rst | write_tracker_limit),
+    .test_enable(scan_en),
+    .gclk       (limit_gclk)
+  );
+
+  always_ff @(posedge limit_gclk) begin
+    if (rst) begin
+      limit_written <= 6'(TRACKER_ENTRIES);
+    end else begin
+      limit_written <= wdata[5:0];
+    end
+  end
+
+  assign tracker_limit = (limit_written > 6'(TRACKER_ENTRIES)) ? 6'(TRACKER_ENTRIES) : limit_written;
+
+  // error counters
+  // a write clears a counter before the errors of its own cycle are added
+  assign corrected_sum     = (clear_corrected ? 17'd0 : {1'b0, corrected}) + 17'(corrected_count);
+  assign uncorrectable_sum = (clear_uncorrectable ? 17'd0 : {1'b0, uncorrectable}) + 17'(uncorrectable_count);
+
+  sf_clock_gate u_corrected_gate (
+    .clk        (clk),
+    .enable     (rst | clear_corrected | (|corrected_count)),
+    .test_enable(scan_en),
+    .gclk       (corrected_gclk)
+  );
+
+  always_ff @(posedge corrected_gclk) begin
+    if (rst) begin
+      corrected <= '0;
+    end else if (corrected_sum[16]) begin
+      corrected <= '1;
+    end else begin
+      corrected <= corrected_sum[15:0];
+    end
+  end
+
+  sf_clock_gate u_uncorrectable_gate (
+    .clk        (clk),
+    .enable     (rst | clear_uncorrectable | (|uncorrectable_count)),
+    .test_enable(scan_en),
+    .gclk       (uncorrectable_gclk)
+  );
+
+  always_ff @(posedge uncorrectable_gclk) begin
+    if (rst) begin
+      uncorrectable <= '0;
+    end else if (uncorrectable_sum[16]) begin
+      uncorrectable <= '1;
+    end else begin
+      uncorrectable <= uncorrectable_sum[15:0];
+    end
+  end
+
+  // sticky error, set wins over a clear
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      err_uncorrectable <= 1'b0;
+    end else if (uncorrectable_count != 4'd0) begin
+      err_uncorrectable <= 1'b1;
+    end else if (clear_sticky) begin
+      err_uncorrectable <= 1'b0;
+    end
+  end
+
+  // read data
+  always_comb begin
+    case (word)
+      ADDR_ID:                read_value = ID_VALUE;
+      ADDR_WAY_ENABLE:        read_value = {24'd0, way_enable};
+      ADDR_TRACKER_LIMIT:     read_value = {26'd0, limit_written};
+      ADDR_ECC_CORRECTED:     read_value = {16'd0, corrected};
+      ADDR_ECC_UNCORRECTABLE: read_value = {16'd0, uncorrectable};
+      ADDR_STATUS:            read_value = {18'd0, tracker_in_use, 6'd0, sweep_busy, err_uncorrectable};
+      default:                read_value = '0;
+    endcase
+  end
+
+  sf_clock_gate u_rdata_gate (
+    .clk        (clk),
+    .enable     (rst | access),
+    .test_enable(scan_en),
+    .gclk       (rdata_gclk)
+  );
+
+  always_ff @(posedge rdata_gclk) begin
+    if (rst) begin
+      rdata <= '0;
+    end else begin
+      rdata <= read_value;
+    end
+  end
+
+endmodule

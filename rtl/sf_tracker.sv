@@ -1,0 +1,344 @@
+module sf_tracker
+  import sf_pkg::*;
+#(
+  parameter int ENTRIES = 32,
+  localparam int ENTRY_BITS = $clog2(ENTRIES)
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  scan_en,
+  input  logic [1:0]            bus_reset,
+
+  // lookup in L1
+  input  logic                  issue_valid,
+  input  logic                  issue_bus,
+  input  logic [3:0]            issue_type,
+  input  logic [LINE_BITS-1:0]  issue_line,
+
+  // room
+  input  logic [5:0]            tracker_limit,
+  input  logic [4:0]            defer_free [2],
+  input  logic [3:0]            snoop_free [2],
+
+  // lookup in L4
+  output logic                  l4_admitted,
+  output logic                  l4_refused,
+  output logic                  l4_deferred,
+  output logic                  l4_cancelled,
+  output logic [ENTRY_BITS-1:0] l4_entry,
+  output logic [ENTRIES-1:0]    l4_wait,
+  input  logic                  l4_release,
+
+  // victim of the lookup in L4
+  input  logic [LINE_BITS-1:0]  victim_line,
+  output logic                  victim_hit,
+  output logic [ENTRY_BITS-1:0] victim_entry,
+  input  logic                  victim_candidate,
+  input  logic                  victim_allocate,
+  input  logic [1:0]            victim_present,
+
+  // memory completion
+  input  logic                  mem_cpl_valid,
+  input  logic                  mem_cpl_bus,
+  input  logic [LINE_BITS-1:0]  mem_cpl_line,
+
+  // frees and back-invalidations
+  input  logic [ENTRIES-1:0]    backinval_done [2],
+  input  logic [ENTRIES-1:0]    drop_release,
+  input  logic [ENTRIES-1:0]    flush_release [2],
+
+  output logic [ENTRIES-1:0]    retire,
+  output logic [5:0]            in_use
+);
+
+  // entries
+  logic [ENTRIES-1:0]   valid;
+  logic [ENTRIES-1:0]   victim_kind;
+  logic [ENTRIES-1:0]   entry_bus;
+  logic [LINE_BITS-1:0] entry_line [ENTRIES];
+  logic [1:0]           pending [ENTRIES];
+
+  logic [ENTRIES-1:0]   allocate_read;
+  logic [ENTRIES-1:0]   allocate_victim;
+  logic [ENTRIES-1:0]   write_victim;
+
+  // lookup stages L2 to L4
+  logic                  l2_admitted;
+  logic                  l2_refused;
+  logic                  l2_bus;
+  logic                  l2_deferred;
+  logic                  l2_cancelled;
+  logic [ENTRY_BITS-1:0] l2_entry;
+  logic [ENTRIES-1:0]    l2_wait;
+  logic                  l3_admitted;
+  logic                  l3_refused;
+  logic                  l3_bus;
+  logic                  l3_deferred;
+  logic                  l3_cancelled;
+  logic [ENTRY_BITS-1:0] l3_entry;
+  logic [ENTRIES-1:0]    l3_wait;
+  logic                  l4_bus;
+
+  // free entries
+  logic [ENTRIES-1:0]    free;
+  logic [ENTRY_BITS-1:0] lowest_free;
+  logic [ENTRY_BITS-1:0] highest_free;
+
+  assign free = ~valid;
+
+  always_comb begin
+    lowest_free = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (free[e]) begin
+        lowest_free = ENTRY_BITS'(e);
+      end
+    end
+  end
+
+  always_comb begin
+    highest_free = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (free[e]) begin
+        highest_free = ENTRY_BITS'(e);
+      end
+    end
+  end
+
+  assign victim_entry = highest_free;
+
+  // compare of the L1 line
+  logic                 issue_read;
+  logic [ENTRIES-1:0]   issue_match;
+  logic [ENTRIES-1:0]   issue_wait;
+  logic                 conflict;
+
+  assign issue_read = issue_valid && (issue_type == TYPE_READ || issue_type == TYPE_READ_OWN);
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      issue_match[e] = valid[e] && entry_line[e] == issue_line;
+    end
+  end
+
+  // conflict and wait entries of a read
+  assign conflict = issue_read && |(issue_match & ~victim_kind & ~(entry_bus ^ {ENTRIES{issue_bus}}));
+  assign issue_wait = issue_read && !conflict ? issue_match & (victim_kind | (entry_bus ^ {ENTRIES{issue_bus}})) : '0;
+
+  // admission
+  logic [5:0] limit;
+  logic [1:0] pending_reads;
+  logic [1:0] pending_own;
+  logic [1:0] reservation;
+  logic       reserved_other;
+  logic       tracker_room;
+  logic       defer_room;
+  logic       snoop_room;
+  logic       admit;
+  logic       refuse_for_room;
+
+  assign limit = tracker_limit > 6'(ENTRIES) ? 6'(ENTRIES) : tracker_limit;
+  assign pending_reads = 2'(l2_admitted) + 2'(l3_admitted) + 2'(l4_admitted);
+  assign pending_own = 2'(l2_admitted && l2_bus == issue_bus)
+                     + 2'(l3_admitted && l3_bus == issue_bus)
+                     + 2'(l4_admitted && l4_bus == issue_bus);
+  assign reserved_other = reservation[!issue_bus];
+
+  assign tracker_room = 7'(in_use) + 7'd2 + 7'(pending_reads) + (reserved_other ? 7'd2 : 7'd0) <= 7'(limit);
+  assign defer_room = defer_free[issue_bus] >= 5'd1 + 5'(pending_own);
+  assign snoop_room = snoop_free[0] >= 4'd1 + 4'(pending_reads) + 4'(reserved_other)
+                   && snoop_free[1] >= 4'd1 + 4'(pending_reads) + 4'(reserved_other);
+
+  assign admit = issue_read && !conflict && tracker_room && snoop_room && defer_room;
+  assign refuse_for_room = issue_read && !conflict && !(tracker_room && snoop_room);
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (rst || bus_reset[b]) begin
+        reservation[b] <= 1'b0;
+      end else if (admit && issue_bus == 1'(b)) begin
+        reservation[b] <= 1'b0;
+      end else if (refuse_for_room && issue_bus == 1'(b)) begin
+        reservation[b] <= 1'b1;
+      end
+    end
+  end
+
+  // allocation
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      allocate_read[e] = admit && lowest_free == ENTRY_BITS'(e);
+      allocate_victim[e] = victim_allocate && highest_free == ENTRY_BITS'(e);
+      write_victim[e] = victim_candidate && highest_free == ENTRY_BITS'(e);
+    end
+  end
+
+  // retirement
+  logic                       cpl_valid;
+  logic                       cpl_bus;
+  logic [LINE_BITS-1:0]       cpl_line;
+  logic [ENTRIES-1:0]         cpl_match;
+  logic [ENTRIES-1:0]         victim_done;
+  logic [1:0]                 backinval_clear [ENTRIES];
+  logic [ENTRIES-1:0]         released;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cpl_valid <= 1'b0;
+    end else begin
+      cpl_valid <= mem_cpl_valid;
+    end
+    cpl_bus <= mem_cpl_bus;
+    cpl_line <= mem_cpl_line;
+  end
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      cpl_match[e] = cpl_valid && valid[e] && !victim_kind[e] && entry_bus[e] == cpl_bus
+                  && entry_line[e] == cpl_line;
+      backinval_clear[e] = {backinval_done[1][e], backinval_done[0][e]} | bus_reset;
+      victim_done[e] = valid[e] && victim_kind[e] && (pending[e] & ~backinval_clear[e]) == 2'b00;
+      released[e] = l4_release && l4_entry == ENTRY_BITS'(e);
+    end
+  end
+
+  // An entry freed by a retry in L4 belongs to a lookup younger than every
+  // queued deferral, so it is left out of the retire vector and its waiters
+  // are retried through the cascade instead.
+  assign retire = cpl_match | victim_done | drop_release | flush_release[0] | flush_release[1];
+
+  // entries in use, counted by an adder tree
+  function automatic logic [5:0] count_ones(input logic [ENTRIES-1:0] bits);
+    logic [5:0] partial [64];
+    for (int i = 0; i < 64; i++) begin
+      partial[i] = i < ENTRIES ? 6'(bits[i]) : 6'd0;
+    end
+    for (int width = 32; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        partial[i] = partial[2 * i] + partial[2 * i + 1];
+      end
+    end
+    return partial[0];
+  endfunction
+
+  assign in_use = count_ones(valid);
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (rst) begin
+        valid[e] <= 1'b0;
+        pending[e] <= 2'b00;
+      end else begin
+        valid[e] <= (valid[e] && !retire[e] && !released[e]) || allocate_read[e] || allocate_victim[e];
+        if (allocate_victim[e]) begin
+          pending[e] <= victim_present & ~bus_reset;
+        end else if (allocate_read[e]) begin
+          pending[e] <= 2'b00;
+        end else begin
+          pending[e] <= pending[e] & ~backinval_clear[e];
+        end
+      end
+    end
+  end
+
+  // Line, bus and kind are written only on allocation, so their clock is
+  // gated per entry. A victim line is written into the free entry before
+  // the victim compare has settled, and only the valid bit waits for it.
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic                 gated_clk;
+    logic [LINE_BITS-1:0] line_q;
+    logic                 bus_q;
+    logic                 victim_q;
+
+    sf_clock_gate gate (
+      .clk         (clk),
+      .enable      (allocate_read[e] || write_victim[e]),
+      .test_enable (scan_en),
+      .gclk        (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (allocate_read[e]) begin
+        line_q <= issue_line;
+        bus_q <= issue_bus;
+        victim_q <= 1'b0;
+      end else begin
+        line_q <= victim_line;
+        bus_q <= 1'b0;
+        victim_q <= 1'b1;
+      end
+    end
+
+    assign entry_line[e] = line_q;
+    assign entry_bus[e] = bus_q;
+    assign victim_kind[e] = victim_q;
+  end
+
+  // victim compare
+  logic [ENTRIES-1:0] victim_match;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      victim_match[e] = valid[e] && entry_line[e] == victim_line;
+    end
+  end
+
+  assign victim_hit = |victim_match;
+
+  // wait sets and retry cascade
+  logic issue_cancelled;
+  logic l2_waits_on_l4;
+  logic l3_waits_on_l4;
+
+  assign issue_cancelled = issue_wait[l4_entry] && l4_release;
+  assign l2_waits_on_l4 = l2_wait[l4_entry];
+  assign l3_waits_on_l4 = l3_wait[l4_entry];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      l2_admitted <= 1'b0;
+      l3_admitted <= 1'b0;
+      l4_admitted <= 1'b0;
+    end else begin
+      l2_admitted <= admit;
+      l3_admitted <= l2_admitted;
+      l4_admitted <= l3_admitted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    l2_refused <= conflict || (issue_read && !admit);
+    l3_refused <= l2_refused;
+    l4_refused <= l3_refused;
+
+    l2_bus <= issue_bus;
+    l2_entry <= lowest_free;
+    l2_deferred <= |issue_wait;
+    l2_cancelled <= issue_cancelled;
+    l2_wait <= issue_wait & ~retire;
+
+    l3_bus <= l2_bus;
+    l3_entry <= l2_entry;
+    l3_deferred <= l2_deferred;
+    l3_cancelled <= l2_cancelled || (l2_waits_on_l4 && l4_release);
+    l3_wait <= l2_wait & ~retire;
+
+    l4_bus <= l3_bus;
+    l4_entry <= l3_entry;
+    l4_deferred <= l3_deferred;
+    l4_cancelled <= l3_cancelled || (l3_waits_on_l4 && l4_release);
+    l4_wait <= l3_wait & ~retire;
+  end
+
+  // invariants
+  assert property (@(posedge clk) disable iff (rst) (cpl_match & (cpl_match - 1'b1)) == '0)
+    else $error("completion matches more than one entry");
+  assert property (@(posedge clk) disable iff (rst) (retire & ~valid) == '0)
+    else $error("retirement of a free entry");
+  assert property (@(posedge clk) disable iff (rst) !admit || free[lowest_free])
+    else $error("admission without a free entry");
+  assert property (@(posedge clk) disable iff (rst) !victim_allocate || (free[highest_free] && !(admit && lowest_free == highest_free)))
+    else $error("victim entry not available");
+  assert property (@(posedge clk) disable iff (rst) !l4_release || valid[l4_entry])
+    else $error("release of a free entry");
+
+endmodule

@@ -31,7 +31,7 @@ Findings
      - The victim is also compared with the lines of the younger lookups in L1
        to L3. A match is handled like a tracker match, with no eviction and
        RETRY for v.
-     - victim (the read 1, 2 and 3 cycles behind) and the pipeline model
+     - victims (the read 1, 2 and 3 cycles behind) and the pipeline model
    * - DR-2
      - high
      - Three ways in one row take 2,056 um of the 2,222 um edge, so 40 um halos
@@ -54,7 +54,7 @@ Findings
      - The core sees each bus reset, flushes that bus's queues and in-flight
        results, counts its pending back-invalidations as done and holds its
        ready low until the flush is over (doc/interface.rst, section Resets).
-     - reset_bus (each bus alone with the other saturated, and a request in
+     - resets (each bus alone with the other saturated, and a request in
        the first cycle after) and tests/cases/bus_reset_inflight.case
    * - DR-4
      - high
@@ -73,7 +73,7 @@ Findings
        hangs the in-order defer replies of bus 0.
      - Each lookup carries the set of entries it matched from L1 on, and every
        retirement clears its bit there and in the defer-reply queues.
-     - completion (the completion in each cycle from L1 to the push) and the
+     - completions (the completion in each cycle from L1 to the push) and the
        message and pipeline models
    * - DR-6
      - medium
@@ -92,7 +92,7 @@ Findings
        retried in L4. E1 is never freed and the deferral never releases.
      - A retry in L4 frees the entry allocated in L1 and retries every younger
        lookup that matched it.
-     - victim and the pipeline model
+     - victims and the pipeline model
    * - DR-8
      - medium
      - With the tracker full, the arbiter alternating and a completion every
@@ -100,7 +100,7 @@ Findings
        admitted about 10,000 times in 20,000 cycles and bus 1 never.
      - A bus refused for lack of room gets priority for the next admission,
        now by a reservation (see case 3 below).
-     - full (admissions counted per bus)
+     - trackerfull (admissions counted per bus)
    * - DR-9
      - medium
      - With the bus trees 1 ns shorter at the slow corner, the typical corner
@@ -116,13 +116,13 @@ Findings
      - low
      - Snoop addresses need bits 11:9, which the filter does not store.
      - slice_id strap input
-     - collide and victim, which check every snoop address
+     - collisions and victims, which check every snoop address
    * - DR-11
      - low
      - A defer reply whose wait is already clear could leave at the same bus
        edge as its own DEFER result.
      - The defer reply leaves at least one bus cycle after the result.
-     - completion
+     - completions
    * - DR-12
      - low
      - A double-bit error had no outcome and the block had no error output.
@@ -133,7 +133,7 @@ Findings
      - low
      - A request taken in the cycle that the core enters reset gets no result.
      - Stated as the outcome (doc/interface.rst, section Resets).
-     - reset_core_cfg
+     - resets
    * - DR-14
      - low
      - The BIST inputs of each macro have the same hold of about 1 ns as the
@@ -173,7 +173,7 @@ specification.
      - Fixed. Each snoop is completed by fsbN_snp_done, and a victim entry
        retires only on the done of all its back-invalidations
        (doc/interface.rst, section Snoop channel).
-     - tests/cases/backinval_done.case and victim
+     - tests/cases/backinval_before_done.case and victims
    * - A bus reset could leave a tracker entry that never retires, such as the
        entry of a dropped lookup or of a result lost on the port, and hang the
        other bus behind it.
@@ -181,7 +181,7 @@ specification.
      - Fixed. Dropped lookups and lost results free their entries and release
        their waiters, and completions that match no entry are ignored
        (doc/interface.rst, sections Resets and Tracker).
-     - tests/cases/bus_reset_inflight.case and reset_bus
+     - tests/cases/bus_reset_inflight.case and resets
    * - The priority for a refused bus could lock out the other bus, or starve
        the refused one when room came and went.
      - medium
@@ -189,13 +189,13 @@ specification.
        cleared on its admission or its bus reset. With both buses refused, each
        needs room for two and the first to find it goes in
        (doc/interface.rst, section Admission).
-     - full and tests/cases/refused_no_retry.case
+     - trackerfull and tests/cases/refused_noretry.case
    * - A memory completion names only bus and line, so it could not tell two
        reads of one line from one bus apart.
      - high
      - Fixed. A read whose line matches an outstanding read of its own bus is
        answered RETRY (doc/interface.rst, section Decision, step 1).
-     - tests/cases/same_bus_same_line.case and collide
+     - tests/cases/same_bus_second_read.case and collisions
    * - A core reset alone empties the filter while the caches above it stay
        filled, which breaks inclusion.
      - medium
@@ -204,5 +204,5 @@ specification.
        before it sends requests (doc/interface.rst, section Resets, and
        doc/integration.rst). For a bus reset, the bus's caches are taken to be
        reset with it.
-     - reset_core_cfg, with the bus agents' caches emptied before traffic
+     - resets, with the bus agents' caches emptied before traffic
        resumes. The precondition itself lies outside the block.

@@ -394,7 +394,7 @@ Pins
      - about 145 um
      - 1.9 um
    * - south
-     - memory completion (32), BIST (80), slice_id and err_uncorrectable (4),
+     - memory completions (32), BIST (80), slice_id and err_uncorrectable (4),
        scan (17), core_clk, rst_core_n
      - 135
      - about 851 um

@@ -13,8 +13,9 @@ Conventions
 
 A transfer on a valid/ready channel takes place at a clock edge at which both
 valid and ready are 1. Valid, once asserted, is held with its fields unchanged
-until the transfer, except while the channel's domain is in reset. Every output
-of the block is driven from a flip-flop.
+until the transfer, except while the channel's domain is in reset. While valid
+is 0, the fields of fsbN_rsp, fsbN_dfr and fsbN_snp are 0. Every output of the
+block is driven from a flip-flop.
 
 The bus clocks come from the core PLL and arrive 0.3 to 1.5 ns after core_clk.
 All paths between fsb0_clk, fsb1_clk and core_clk are timed for one cycle, so
@@ -471,7 +472,9 @@ bus synchronizer), the core:
   not sent;
 - drops results of bus N that are in the result register or on the port in a
   cycle in which the bus is in reset, and frees the read entries of those that
-  were GO or SHARED;
+  were GO or SHARED. A result loaded into the port register at the edge at
+  which the synchronizer output rises is still shown on fsbN_rsp for that one
+  cycle, but it counts as dropped, and the hub must ignore it;
 - frees the read entry of every deferred read removed from the defer-reply
   queue;
 - counts bus N's pending back-invalidations, queued or taken but not done, as

@@ -1,0 +1,157 @@
+source flow/common.tcl
+source flow/pins.tcl
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $sram_dir/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+read_lef $sram_dir/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef
+read_libraries
+read_verilog $flow/synth.v
+link_design $::env(DESIGN)
+set_cell_use
+read_constraints
+check_constrained
+
+# abc buffers and constant drivers
+remove_buffers
+repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
+
+# the synthesized cells and the macros fill 56% of a 3:2 core
+set block [ord::get_db_block]
+set cell_area 0.0
+set macro_area 0.0
+set ways {}
+set plru {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        switch [$master getName] {
+            RM_IHPSG13_2P_512x32_c2_bm_bist { lappend ways $inst }
+            RM_IHPSG13_2P_512x16_c2_bm_bist { lappend plru $inst }
+            default { utl::error FLW 10 "unexpected macro [$inst getName]" }
+        }
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+if {[llength $ways] != 8 || [llength $plru] != 1} {
+    utl::error FLW 11 "expected 8 way SRAMs and 1 pseudo-LRU SRAM, found [llength $ways] and [llength $plru]"
+}
+
+foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite CoreSite]
+    if {$site ne "NULL"} break
+}
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+set core_area [expr {($cell_area + $macro_area) / 0.56}]
+set width [expr {round(sqrt(1.5 * $core_area) / $site_width) * $site_width}]
+set height [expr {round($width / 1.5 / $row_height) * $row_height}]
+utl::info FLW 12 [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+    $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
+
+# a margin of ten sites and one row keeps the rails and the SRAM straps off
+# the die edge, where they would become supply pins beside TopMetal2
+set margin_x [expr {10 * $site_width}]
+set margin_y $row_height
+set die_width [expr {$width + 2 * $margin_x}]
+set die_height [expr {$height + 2 * $margin_y}]
+initialize_floorplan -die_area "0 0 $die_width $die_height" \
+    -core_area "$margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]" -site CoreSite
+
+# tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# ways in index order, from the number in each instance's name
+set indexed {}
+foreach inst $ways {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp {\[(\d+)\]} $name -> index] && ![regexp {(\d+)} $name -> index]} {
+        utl::error FLW 13 "no way index in [$inst getName]"
+    }
+    lappend indexed [list $index $inst]
+}
+set ways [lmap pair [lsort -integer -index 0 $indexed] { lindex $pair 1 }]
+if {[lmap pair [lsort -integer -index 0 $indexed] { lindex $pair 0 }] ne {0 1 2 3 4 5 6 7}} {
+    utl::error FLW 14 "way indices are not 0 to 7"
+}
+set plru [lindex $plru 0]
+
+set way_master [[lindex $ways 0] getMaster]
+set way_width [ord::dbu_to_microns [$way_master getWidth]]
+set way_height [ord::dbu_to_microns [$way_master getHeight]]
+set spacing 10.0
+
+proc snap {value grid} {
+    return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+# north row, pins facing south into the upper channel
+set north_y [snap [expr {$margin_y + $height - $way_height}] 0.005]
+foreach way {0 1 2} {
+    set x [snap [expr {$margin_x + $way * ($way_width + $spacing) + $site_width - 1e-3}] $site_width]
+    place_macro -macro_name [[lindex $ways $way] getName] -location "$x $north_y" -orientation R0 -exact
+}
+
+# south corners, pins facing north into the lower channel
+place_macro -macro_name [[lindex $ways 6] getName] -location "$margin_x $margin_y" -orientation MX -exact
+place_macro -macro_name [[lindex $ways 7] getName] -location "[snap [expr {$margin_x + $width - $way_width}] $site_width] $margin_y" -orientation MX -exact
+
+# spine halfway between the outer bands, back to back
+set channel [expr {($height - 4 * $way_height) / 2}]
+set spine_x [snap [expr {$margin_x + ($width - 2 * $way_width - $spacing) / 2}] $site_width]
+set spine_x2 [snap [expr {$spine_x + $way_width + $spacing + $site_width - 1e-3}] $site_width]
+set lower_y [snap [expr {$margin_y + $way_height + $channel}] $row_height]
+set upper_y [expr {$lower_y + $way_height}]
+place_macro -macro_name [[lindex $ways 3] getName] -location "$spine_x $upper_y" -orientation MX -exact
+place_macro -macro_name [[lindex $ways 4] getName] -location "$spine_x2 $upper_y" -orientation MX -exact
+place_macro -macro_name [[lindex $ways 5] getName] -location "$spine_x $lower_y" -orientation R0 -exact
+place_macro -macro_name [$plru getName] -location "$spine_x2 $lower_y" -orientation R0 -exact
+utl::info FLW 16 [format "channels %.1f um, spine at x %.2f" $channel $spine_x]
+
+# macro placement must be legal
+set core [$block getCoreArea]
+set macros [concat $ways [list $plru]]
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$inst getOrient] ni {R0 MX MY R180}} {
+        utl::error FLW 17 "[$inst getName] is turned [$inst getOrient]"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        utl::error FLW 18 "[$inst getName] lies outside the core"
+    }
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set obox [$other getBBox]
+        if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+            utl::error FLW 19 "[$inst getName] overlaps [$other getName]"
+        }
+    }
+}
+
+# rows are cut under the macros and 10 um around them, and each pin edge
+# keeps 40 um free for the nets into the SRAM pins
+cut_rows -halo_width_x 10 -halo_width_y 10
+set keepout [ord::microns_to_dbu 40.0]
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$inst getOrient] in {R0 MY}} {
+        odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] - $keepout}] [$box xMax] [$box yMin]
+    } else {
+        odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $keepout}]
+    }
+}
+
+set_layers
+constrain_pins
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
+
+write_checkpoint floorplan
+write_def $flow/floorplan.def

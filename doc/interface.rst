@@ -191,12 +191,18 @@ steps in order, on the filter state left by all older lookups.
    tracker entry.
    A read of bus b to line A gives RETRY (conflict). A read of bus o to line A,
    or a victim entry of line A, is a *wait entry*.
+   A wait entry that is a read deferred whose defer reply has not been
+   transferred yet gives RETRY instead, because a snoop sent now could reach
+   bus o before that read is ordered. This is decided in L4 from the wait set
+   and the tracker state held before edge 5. A deferred read's reply counts as
+   transferred from the edge of its transfer on fsbN_dfr.
+
 2. Admission (reads only). The request must find room, see Admission. If not,
    it gives RETRY.
 3. Filter. For READ and READ_OWN:
 
-   - hit, o absent: result GO. The way becomes OWNED with only b present if it
-     was OWNED, or keeps SHARED and adds b if it was SHARED.
+   - hit, o absent: result GO. The way becomes OWNED with only b present,
+     whatever its state was, because GO lets bus b take the line exclusive.
    - hit, o present, READ: result SHARED, state SHARED, both present. If the way
      was OWNED a share snoop is queued to bus o.
    - hit, o present, READ_OWN: result GO, state OWNED, only b present, and an
@@ -216,8 +222,9 @@ steps in order, on the filter state left by all older lookups.
    invalidate snoop (back-invalidation) to each bus whose presence bit it had.
    A victim with neither presence bit (only a planted word can be one) still
    takes a victim entry, which retires at the next edge.
-6. Deferral. An admitted read with at least one wait entry gives DEFER instead
-   of GO or SHARED. The filter update and snoops of step 3 still happen. Its
+6. Deferral. An admitted read that found at least one wait entry in step 1
+   gives DEFER instead of GO or SHARED, even when those entries retire before
+   L4. The filter update and snoops of step 3 still happen. Its
    deferred ID is pushed into bus b's defer-reply queue with the set of its wait
    entries.
 7. Pseudo-LRU. An admitted read that is not retried marks its way (the hit or
@@ -314,7 +321,8 @@ Defer-reply channel
 Each bus has a 16-slot defer-reply queue. A deferred read is pushed at edge 5
 with its wait set. The head is released when its wait set is empty and it was
 pushed at least two edges before, so a defer reply leaves at the earliest one
-cycle after its own result (edge 7). Replies leave in the order of the pushes.
+cycle after its own result (edge 7). The defer reply carries no result: a
+deferred READ completes as SHARED and a deferred READ_OWN as GO. Replies leave in the order of the pushes.
 A released head is loaded into the output register (fsbN_dfr_valid) at an edge
 at which the output register is empty or is transferring. The slot is free
 after the transfer.
@@ -327,7 +335,12 @@ fsbN_snp after edge 6. Snoops leave in push order. fsbN_snp_addr carries the
 line with bits 11:9 equal to slice_id. After a snoop has been taken, the bus
 raises fsbN_snp_done for one cycle when the line is invalid (or shared, for a
 share snoop) in all caches on that bus and any write-back of it is ordered at
-memory ahead of later reads. Done pulses come in the order the snoops were
+memory ahead of later reads. A snoop of a line for which the bus has a read
+outstanding that received GO or SHARED, or whose defer reply was transferred,
+is applied only after that read's data has been installed, and its done
+follows. A snoop of a line whose read on that bus still waits for its defer
+reply is answered from the caches at once. Done pulses come in the order the
+snoops were
 taken, one each, at the earliest one edge after the transfer. A done with no
 taken snoop waiting for it is ignored. When done is
 sampled at edge k the slot is free at edge k+1, and a back-invalidation counts
@@ -472,15 +485,20 @@ bus synchronizer), the core:
   not sent;
 - drops results of bus N that are in the result register or on the port in a
   cycle in which the bus is in reset, and frees the read entries of those that
-  were GO or SHARED. A result loaded into the port register at the edge at
+  were GO or SHARED (see below). A result loaded into the port register at the edge at
   which the synchronizer output rises is still shown on fsbN_rsp for that one
   cycle, but it counts as dropped, and the hub must ignore it;
 - frees the read entry of every deferred read removed from the defer-reply
-  queue;
+  queue (see below);
 - counts bus N's pending back-invalidations, queued or taken but not done, as
   done, so that victim entries retire;
 - clears bus N's reservation.
 
+A read entry that a bus reset frees is kept, and matched like any read of bus
+N, until the snoop that its lookup queued to the other bus is done (done
+sampled at edge k frees it at edge k+1, or the other bus's own reset counts it
+done), and is freed at once when it queued none. The snoop queue records the read entry that
+caused each cross-bus snoop and reports its done, as for back-invalidations.
 Freed entries clear their wait bits as a retirement does, so the other bus
 keeps running. Reads of bus N that received GO or SHARED before the reset, or
 whose defer reply was transferred, keep their entries and retire on their
@@ -523,6 +541,8 @@ both buses, same line, reads                    the first read takes an entry; t
                                                 from the other bus, waits on it (DEFER)
 same bus, same line, second read while the      RETRY, whatever the distance
 first is outstanding
+read against a deferred read of the other bus   RETRY until that read's defer reply has been
+whose reply is still queued                     transferred
 reads to one line 1 to 4 apart                  the younger sees the older's entry from L1 and
                                                 its filter update by forwarding
 lookups to one set 1 to 4 apart                 each sees all older updates; errors counted once

@@ -6,12 +6,13 @@ const
   SNOOP_SLOTS: 2;
   DEFER_SLOTS: 2;
 
-  -- each of these restores a rule that this model refuted; all are false in the
-  -- checked configuration
+  -- each of these restores a rule, or a reading of the specification, that
+  -- this model refuted. All are false in the checked configuration.
   GO_KEEPS_SHARED: false;
   DONE_ON_PENDING_FILL: false;
   DEFER_ON_DEFERRED_READ: false;
   FREE_FLUSHED_READS: false;
+  DEFERRED_READ_FILLS_EXCLUSIVE: false;
 
 type
   bus_t: 0..1;
@@ -50,8 +51,8 @@ type
     present: array [bus_t] of boolean;
   end;
 
-  -- deferred is set until the defer reply is taken; orphan marks a read whose
-  -- bus was reset after it was ordered
+  -- deferred is set until the defer reply is taken. orphan marks a read whose
+  -- bus has been reset, so no cache waits for its data.
   entry_word_t: record
     valid: boolean;
     kind: entry_kind_t;
@@ -297,7 +298,7 @@ begin
 end;
 
 -- a snoop is held while its bus has an ordered read of the line whose data
--- has not arrived; an earlier snoop of the same line is applied first
+-- has not arrived. An earlier snoop of the same line is applied first.
 function snoop_blocked(b: bus_t; i: snoop_index_t): boolean;
 var line: line_t;
 begin
@@ -354,7 +355,8 @@ begin
     case DEFER:
       -- the defer reply carries no result, so a deferred READ fills shared
       cache[b][line].pending := DEFERRED;
-      cache[b][line].fill_shared := cache[b][line].request = READ;
+      cache[b][line].fill_shared := cache[b][line].request = READ
+                                    & !DEFERRED_READ_FILLS_EXCLUSIVE;
     end;
   case WRITEBACK, EVICT:
     if result != GO then

@@ -14,8 +14,11 @@ BENCH_RTL := rtl/sf_pkg.sv $(filter-out rtl/sf_pkg.sv,$(sort $(wildcard rtl/*.sv
 
 .PHONY: vectors bench
 
+# the bench reads tb/vectors; a fresh set can be written elsewhere first and compared
+VECTORS_DIR := tb/vectors
+
 vectors: tb/gen_vectors.py model/khovsgol_sf_model.py $(wildcard tests/cases/*.case)
-	python3 tb/gen_vectors.py --out tb/vectors
+	python3 tb/gen_vectors.py --out $(VECTORS_DIR)
 
 $(BENCH_BINARY): $(BENCH_RTL) tb/khovsgol_sf_tb.sv
 	mkdir -p $(BENCH_BUILD)/obj

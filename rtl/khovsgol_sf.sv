@@ -111,18 +111,20 @@ module khovsgol_sf #(
   logic [7:0]       rsp_did;
   logic [1:0]       rsp_agent;
   logic [1:0]       rsp_result;
-  logic [1:0]       dfr_load;
+  logic [1:0]       dfr_offer;
   logic [1:0][7:0]  dfr_load_did;
   logic [1:0][1:0]  dfr_load_agent;
-  logic [1:0]       snp_load;
+  logic [1:0]       snp_offer;
   logic [1:0][29:0] snp_load_addr;
   logic [1:0]       snp_load_kind;
   logic [1:0]       dfr_port_load;
   logic [1:0]       snp_port_load;
 
-  // no new defer reply or snoop leaves while the core is in reset
-  assign dfr_port_load = dfr_load & {2{!core_reset}};
-  assign snp_port_load = snp_load & {2{!core_reset}};
+  // No new defer reply or snoop leaves while the core is in reset. A port
+  // loads its output register only when that register is free, so the
+  // queues offer without the late ready of the bus.
+  assign dfr_port_load = dfr_offer & {2{!core_reset}};
+  assign snp_port_load = snp_offer & {2{!core_reset}};
 
   sf_bus_port u_bus0 (
     .clk             (fsb0_clk),
@@ -255,30 +257,34 @@ module khovsgol_sf #(
   logic [3:0]  issue_type;
   logic [1:0]  issue_agent;
   logic [7:0]  issue_did;
+  logic [26:0] compare_line;
 
   sf_arbiter u_arbiter (
-    .clk         (core_clk),
-    .rst         (core_reset),
-    .head_valid  (head_valid),
-    .head_addr   (head_addr),
-    .head_type   (head_type),
-    .head_agent  (head_agent),
-    .head_did    (head_did),
-    .bus_reset   (bus_reset),
-    .grant       (grant),
-    .issue_valid (issue_valid),
-    .issue_bus   (issue_bus),
-    .issue_addr  (issue_addr),
-    .issue_type  (issue_type),
-    .issue_agent (issue_agent),
-    .issue_did   (issue_did)
+    .clk          (core_clk),
+    .rst          (core_reset),
+    .head_valid   (head_valid),
+    .head_addr    (head_addr),
+    .head_type    (head_type),
+    .head_agent   (head_agent),
+    .head_did     (head_did),
+    .bus_reset    (bus_reset),
+    .grant        (grant),
+    .issue_valid  (issue_valid),
+    .issue_bus    (issue_bus),
+    .issue_addr   (issue_addr),
+    .issue_type   (issue_type),
+    .issue_agent  (issue_agent),
+    .issue_did    (issue_did),
+    .compare_line (compare_line)
   );
 
   // register file
   logic [7:0]  way_enable;
+  logic [7:0]  way_enable_next;
   logic [5:0]  tracker_limit;
   logic [3:0]  corrected_count;
   logic [3:0]  uncorrectable_count;
+  logic        uncorrectable_seen;
   logic [5:0]  tracker_in_use;
   logic        cfg_req_level;
   logic        cfg_we;
@@ -317,10 +323,12 @@ module khovsgol_sf #(
     .ack_level           (core_ack_level),
     .rdata               (core_rdata),
     .way_enable          (way_enable),
+    .way_enable_next     (way_enable_next),
     .tracker_limit       (tracker_limit),
     .err_uncorrectable   (err_uncorrectable),
     .corrected_count     (corrected_count),
     .uncorrectable_count (uncorrectable_count),
+    .uncorrectable_seen  (uncorrectable_seen),
     .tracker_in_use      (tracker_in_use),
     .sweep_busy          (sweep_busy)
   );
@@ -344,12 +352,15 @@ module khovsgol_sf #(
   logic                       l4_cancelled;
   logic [ENTRY_BITS-1:0]      l4_entry;
   logic [TRACKER_ENTRIES-1:0] l4_wait;
-  logic                       l4_release;
-  logic [LINE_BITS-1:0]       victim_line;
+  logic                       l4_retry;
+  logic [SET_BITS-1:0]        l3_set;
+  logic [TAG_BITS-1:0]        merged_victim_tag;
+  logic [TAG_BITS-1:0]        forwarded_victim_tag;
+  logic                       victim_forwarded;
+  logic [LINE_BITS-1:0]       victim_write_line;
   logic                       victim_hit;
   logic [ENTRY_BITS-1:0]      victim_entry;
   logic                       victim_candidate;
-  logic                       victim_allocate;
   logic [1:0]                 victim_present;
   logic [TRACKER_ENTRIES-1:0] backinval_done [2];
   logic [TRACKER_ENTRIES-1:0] drop_release;
@@ -361,49 +372,53 @@ module khovsgol_sf #(
   sf_tracker #(
     .ENTRIES (TRACKER_ENTRIES)
   ) u_tracker (
-    .clk              (core_clk),
-    .rst              (core_reset),
-    .scan_en          (scan_en),
-    .bus_reset        (bus_reset),
-    .issue_valid      (issue_valid),
-    .issue_bus        (issue_bus),
-    .issue_type       (issue_type),
-    .issue_line       ({issue_addr[29:12], issue_addr[8:0]}),
-    .tracker_limit    (tracker_limit),
-    .defer_free       (defer_free),
-    .snoop_free       (snoop_free),
-    .l4_admitted      (l4_admitted),
-    .l4_refused       (l4_refused),
-    .l4_deferred      (l4_deferred),
-    .l4_cancelled     (l4_cancelled),
-    .l4_entry         (l4_entry),
-    .l4_wait          (l4_wait),
-    .l4_release       (l4_release),
-    .victim_line      (victim_line),
-    .victim_hit       (victim_hit),
-    .victim_entry     (victim_entry),
-    .victim_candidate (victim_candidate),
-    .victim_allocate  (victim_allocate),
-    .victim_present   (victim_present),
-    .mem_cpl_valid    (mem_cpl_valid),
-    .mem_cpl_bus      (mem_cpl_bus),
-    .mem_cpl_line     ({mem_cpl_addr[29:12], mem_cpl_addr[8:0]}),
-    .backinval_done   (backinval_done),
-    .drop_release     (drop_release),
-    .flush_release    (flush_release),
-    .retire           (retire),
-    .in_use           (tracker_in_use)
+    .clk                  (core_clk),
+    .rst                  (core_reset),
+    .scan_en              (scan_en),
+    .bus_reset            (bus_reset),
+    .issue_valid          (issue_valid),
+    .issue_bus            (issue_bus),
+    .issue_type           (issue_type),
+    .issue_line           ({issue_addr[29:12], issue_addr[8:0]}),
+    .compare_line         (compare_line),
+    .tracker_limit        (tracker_limit),
+    .defer_free           (defer_free),
+    .snoop_free           (snoop_free),
+    .l4_admitted          (l4_admitted),
+    .l4_refused           (l4_refused),
+    .l4_deferred          (l4_deferred),
+    .l4_cancelled         (l4_cancelled),
+    .l4_entry             (l4_entry),
+    .l4_wait              (l4_wait),
+    .l4_retry             (l4_retry),
+    .l3_set               (l3_set),
+    .merged_victim_tag    (merged_victim_tag),
+    .forwarded_victim_tag (forwarded_victim_tag),
+    .victim_forwarded     (victim_forwarded),
+    .victim_write_line    (victim_write_line),
+    .victim_hit           (victim_hit),
+    .victim_entry         (victim_entry),
+    .victim_candidate     (victim_candidate),
+    .victim_present       (victim_present),
+    .mem_cpl_valid        (mem_cpl_valid),
+    .mem_cpl_bus          (mem_cpl_bus),
+    .mem_cpl_line         ({mem_cpl_addr[29:12], mem_cpl_addr[8:0]}),
+    .backinval_done       (backinval_done),
+    .drop_release         (drop_release),
+    .flush_release        (flush_release),
+    .retire               (retire),
+    .in_use               (tracker_in_use)
   );
 
   // filter ways and pseudo-LRU
   logic [2:0]                     merge_select;
   logic                           forward;
+  logic [DATA_BITS-1:0]           l3_words [WAYS];
   logic [DATA_BITS-1:0]           merged_words [WAYS];
   logic [DATA_BITS-1:0]           forward_words [WAYS];
   logic [WAYS-1:0]                corrected;
   logic [WAYS-1:0]                uncorrectable;
-  logic [PLRU_BITS-1:0]           merged_tree;
-  logic [PLRU_BITS-1:0]           forward_tree;
+  logic [PLRU_BITS-1:0]           l3_tree;
   logic                           plru_error;
   logic [WAYS-1:0]                update_way;
   logic [DATA_BITS-1:0]           update_word;
@@ -449,6 +464,7 @@ module khovsgol_sf #(
       .write_address (write_address),
       .write_data    (write_data),
       .merge_select  (merge_select),
+      .l3_word       (l3_words[w]),
       .forward       (forward),
       .merged_word   (merged_words[w]),
       .update_data   (forward_words[w]),
@@ -493,8 +509,7 @@ module khovsgol_sf #(
     .write_address (plru_write_address),
     .write_data    (plru_write_data),
     .merge_select  (merge_select),
-    .merged_tree   (merged_tree),
-    .update_data   (forward_tree),
+    .l3_tree       (l3_tree),
     .parity_error  (plru_error),
     .update_tree   (update_tree),
     .update_write  (plru_write),
@@ -525,11 +540,13 @@ module khovsgol_sf #(
   );
 
   // decision
+  logic                  snoop_write;
   logic [1:0]            snoop_push;
   logic [LINE_BITS-1:0]  snoop_line;
   logic                  snoop_kind;
   logic                  snoop_backinval;
   logic [ENTRY_BITS-1:0] snoop_victim;
+  logic [1:0]            defer_write;
   logic [1:0]            defer_push;
   logic [7:0]            defer_did;
   logic [1:0]            defer_agent;
@@ -537,59 +554,66 @@ module khovsgol_sf #(
   sf_decision #(
     .ENTRIES (TRACKER_ENTRIES)
   ) u_decision (
-    .clk                 (core_clk),
-    .rst                 (core_reset),
-    .bus_reset           (bus_reset),
-    .way_enable          (way_enable),
-    .issue_valid         (issue_valid),
-    .issue_bus           (issue_bus),
-    .issue_type          (issue_type),
-    .issue_line          ({issue_addr[29:12], issue_addr[8:0]}),
-    .issue_agent         (issue_agent),
-    .issue_did           (issue_did),
-    .merge_select        (merge_select),
-    .forward             (forward),
-    .merged_words        (merged_words),
-    .forward_words       (forward_words),
-    .corrected           (corrected),
-    .uncorrectable       (uncorrectable),
-    .merged_tree         (merged_tree),
-    .forward_tree        (forward_tree),
-    .plru_error          (plru_error),
-    .l4_admitted         (l4_admitted),
-    .l4_refused          (l4_refused),
-    .l4_deferred         (l4_deferred),
-    .l4_cancelled        (l4_cancelled),
-    .l4_entry            (l4_entry),
-    .l4_release          (l4_release),
-    .victim_line         (victim_line),
-    .victim_hit          (victim_hit),
-    .victim_entry        (victim_entry),
-    .victim_candidate    (victim_candidate),
-    .victim_allocate     (victim_allocate),
-    .victim_present      (victim_present),
-    .drop_release        (drop_release),
-    .update_way          (update_way),
-    .update_word         (update_word),
-    .update_write        (update_write),
-    .update_tree         (update_tree),
-    .plru_write          (plru_write),
-    .update_set          (update_set),
-    .update_valid        (update_valid),
-    .rsp_load            (rsp_load),
-    .rsp_did             (rsp_did),
-    .rsp_agent           (rsp_agent),
-    .rsp_result          (rsp_result),
-    .snoop_push          (snoop_push),
-    .snoop_line          (snoop_line),
-    .snoop_kind          (snoop_kind),
-    .snoop_backinval     (snoop_backinval),
-    .snoop_victim        (snoop_victim),
-    .defer_push          (defer_push),
-    .defer_did           (defer_did),
-    .defer_agent         (defer_agent),
-    .corrected_count     (corrected_count),
-    .uncorrectable_count (uncorrectable_count)
+    .clk                  (core_clk),
+    .rst                  (core_reset),
+    .bus_reset            (bus_reset),
+    .way_enable           (way_enable),
+    .way_enable_next      (way_enable_next),
+    .issue_valid          (issue_valid),
+    .issue_bus            (issue_bus),
+    .issue_type           (issue_type),
+    .issue_line           ({issue_addr[29:12], issue_addr[8:0]}),
+    .issue_agent          (issue_agent),
+    .issue_did            (issue_did),
+    .merge_select         (merge_select),
+    .forward              (forward),
+    .l3_words             (l3_words),
+    .l3_tree              (l3_tree),
+    .merged_words         (merged_words),
+    .forward_words        (forward_words),
+    .corrected            (corrected),
+    .uncorrectable        (uncorrectable),
+    .plru_error           (plru_error),
+    .l4_admitted          (l4_admitted),
+    .l4_refused           (l4_refused),
+    .l4_deferred          (l4_deferred),
+    .l4_cancelled         (l4_cancelled),
+    .l4_entry             (l4_entry),
+    .l4_retry             (l4_retry),
+    .l3_set               (l3_set),
+    .merged_victim_tag    (merged_victim_tag),
+    .forwarded_victim_tag (forwarded_victim_tag),
+    .victim_forwarded     (victim_forwarded),
+    .victim_write_line    (victim_write_line),
+    .victim_hit           (victim_hit),
+    .victim_entry         (victim_entry),
+    .victim_candidate     (victim_candidate),
+    .victim_present       (victim_present),
+    .drop_release         (drop_release),
+    .update_way           (update_way),
+    .update_word          (update_word),
+    .update_write         (update_write),
+    .update_tree          (update_tree),
+    .plru_write           (plru_write),
+    .update_set           (update_set),
+    .update_valid         (update_valid),
+    .rsp_load             (rsp_load),
+    .rsp_did              (rsp_did),
+    .rsp_agent            (rsp_agent),
+    .rsp_result           (rsp_result),
+    .snoop_write          (snoop_write),
+    .snoop_push           (snoop_push),
+    .snoop_line           (snoop_line),
+    .snoop_kind           (snoop_kind),
+    .snoop_backinval      (snoop_backinval),
+    .snoop_victim         (snoop_victim),
+    .defer_write          (defer_write),
+    .defer_push           (defer_push),
+    .defer_did            (defer_did),
+    .defer_agent          (defer_agent),
+    .corrected_count      (corrected_count),
+    .uncorrectable_count  (uncorrectable_count),
+    .uncorrectable_seen   (uncorrectable_seen)
   );
 
   // defer-reply and snoop queues
@@ -601,14 +625,16 @@ module khovsgol_sf #(
       .rst            (core_reset),
       .flush          (bus_reset[b]),
       .scan_en        (scan_en),
+      .write          (defer_write[b]),
       .push           (defer_push[b]),
+      .commit         (update_valid),
       .push_did       (defer_did),
       .push_agent     (defer_agent),
       .push_wait      (l4_wait),
       .push_entry     (l4_entry),
       .retire         (retire),
       .dfr_free       (dfr_free[b]),
-      .dfr_load       (dfr_load[b]),
+      .dfr_offer      (dfr_offer[b]),
       .dfr_load_did   (dfr_load_did[b]),
       .dfr_load_agent (dfr_load_agent[b]),
       .free_slots     (defer_free[b]),
@@ -623,14 +649,16 @@ module khovsgol_sf #(
       .flush          (bus_reset[b]),
       .scan_en        (scan_en),
       .slice_id       (slice_id),
+      .write          (snoop_write),
       .push           (snoop_push[b]),
+      .commit         (update_valid),
       .push_line      (snoop_line),
       .push_kind      (snoop_kind),
       .push_backinval (snoop_backinval),
       .push_victim    (snoop_victim),
       .snp_free       (snp_free[b]),
       .snp_done_seen  (snp_done_seen[b]),
-      .snp_load       (snp_load[b]),
+      .snp_offer      (snp_offer[b]),
       .snp_load_addr  (snp_load_addr[b]),
       .snp_load_kind  (snp_load_kind[b]),
       .free_slots     (snoop_free[b]),

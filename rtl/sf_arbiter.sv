@@ -17,13 +17,15 @@ module sf_arbiter (
   output logic [29:0]      issue_addr,
   output logic [3:0]       issue_type,
   output logic [1:0]       issue_agent,
-  output logic [7:0]       issue_did
+  output logic [7:0]       issue_did,
+  output logic [26:0]      compare_line
 );
 
-  logic [1:0] candidate;
-  logic       any;
-  logic       choice;
-  logic       last;
+  logic [1:0]  candidate;
+  logic        any;
+  logic        choice;
+  logic        last;
+  logic [29:0] chosen_addr;
 
   // a bus in reset is being flushed and takes no lookup slot
   assign candidate = head_valid & ~bus_reset;
@@ -45,13 +47,24 @@ module sf_arbiter (
     end
   end
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (any) begin
       issue_bus   <= choice;
       issue_addr  <= head_addr[choice];
       issue_type  <= head_type[choice];
       issue_agent <= head_agent[choice];
       issue_did   <= head_did[choice];
+    end
+  end
+
+  assign chosen_addr = head_addr[choice];
+
+  // A second copy of the line drives the tracker compare alone, so that the
+  // compare does not share the fanout of the entry writes and the SRAMs.
+  // Both copies are kept, because synthesis merges equal registers.
+  (* keep *) always_ff @(posedge clk) begin
+    if (any) begin
+      compare_line <= {chosen_addr[29:12], chosen_addr[8:0]};
     end
   end
 

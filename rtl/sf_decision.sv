@@ -8,6 +8,7 @@ module sf_decision
   input  logic                  rst,
   input  logic [1:0]            bus_reset,
   input  logic [WAYS-1:0]       way_enable,
+  input  logic [WAYS-1:0]       way_enable_next,
 
   // lookup in L1
   input  logic                  issue_valid,
@@ -20,14 +21,15 @@ module sf_decision
   // L3 merge and L4 forwarding
   output logic [2:0]            merge_select,
   output logic                  forward,
+  input  logic [DATA_BITS-1:0]  l3_words [WAYS],
+  input  logic [PLRU_BITS-1:0]  l3_tree,
 
-  // set images in L4, merged in L3 and forwarded from the lookup ahead
+  // set images in L4, merged in L3 and forwarded from the lookup ahead, and
+  // the error flags of the merged image
   input  logic [DATA_BITS-1:0]  merged_words [WAYS],
   input  logic [DATA_BITS-1:0]  forward_words [WAYS],
   input  logic [WAYS-1:0]       corrected,
   input  logic [WAYS-1:0]       uncorrectable,
-  input  logic [PLRU_BITS-1:0]  merged_tree,
-  input  logic [PLRU_BITS-1:0]  forward_tree,
   input  logic                  plru_error,
 
   // tracker
@@ -36,12 +38,15 @@ module sf_decision
   input  logic                  l4_deferred,
   input  logic                  l4_cancelled,
   input  logic [ENTRY_BITS-1:0] l4_entry,
-  output logic                  l4_release,
-  output logic [LINE_BITS-1:0]  victim_line,
+  output logic                  l4_retry,
+  output logic [SET_BITS-1:0]   l3_set,
+  output logic [TAG_BITS-1:0]   merged_victim_tag,
+  output logic [TAG_BITS-1:0]   forwarded_victim_tag,
+  output logic                  victim_forwarded,
+  output logic [LINE_BITS-1:0]  victim_write_line,
   input  logic                  victim_hit,
   input  logic [ENTRY_BITS-1:0] victim_entry,
   output logic                  victim_candidate,
-  output logic                  victim_allocate,
   output logic [1:0]            victim_present,
   output logic [ENTRIES-1:0]    drop_release,
 
@@ -61,18 +66,21 @@ module sf_decision
   output logic [1:0]            rsp_result,
 
   // queue pushes
+  output logic                  snoop_write,
   output logic [1:0]            snoop_push,
   output logic [LINE_BITS-1:0]  snoop_line,
   output logic                  snoop_kind,
   output logic                  snoop_backinval,
   output logic [ENTRY_BITS-1:0] snoop_victim,
+  output logic [1:0]            defer_write,
   output logic [1:0]            defer_push,
   output logic [7:0]            defer_did,
   output logic [1:0]            defer_agent,
 
-  // error counts
+  // errors counted at the last edge, and an uncorrectable one at this edge
   output logic [3:0]            corrected_count,
-  output logic [3:0]            uncorrectable_count
+  output logic [3:0]            uncorrectable_count,
+  output logic                  uncorrectable_seen
 );
 
   function automatic logic [WAYS-1:0] lowest_one(input logic [WAYS-1:0] bits);
@@ -113,6 +121,14 @@ module sf_decision
       leaf = !leaf;
     end
     return {half, pair, leaf};
+  endfunction
+
+  function automatic logic [WAYS-1:0] fill_choice(input logic [WAYS-1:0] valid,
+                                                  input logic [PLRU_BITS-1:0] tree,
+                                                  input logic [WAYS-1:0] enable);
+    logic [WAYS-1:0] free;
+    free = ~valid & enable;
+    return |free ? lowest_one(free) : WAYS'(1) << plru_victim(tree, enable);
   endfunction
 
   // point every node on the path of the way at the other half
@@ -165,7 +181,7 @@ module sf_decision
     end
   end
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     l2_bus <= issue_bus;
     l2_type <= issue_type;
     l2_agent <= issue_agent;
@@ -188,6 +204,17 @@ module sf_decision
     l4_dropped <= l3_dropped || bus_reset[l3_bus];
   end
 
+  // A copy of the L4 set for the entry and snoop writes keeps their load off
+  // the set that the compares use. Both are kept, because synthesis merges
+  // equal registers.
+  logic [SET_BITS-1:0] l4_write_set;
+
+  (* keep *) always_ff @(posedge clk) begin
+    l4_write_set <= l3_line[SET_BITS-1:0];
+  end
+
+  assign l3_set = l3_line[SET_BITS-1:0];
+
   // update history
   logic [SET_BITS-1:0] update_set_q;
   logic                history1_valid;
@@ -209,28 +236,47 @@ module sf_decision
     history1_set <= update_set_q;
   end
 
-  // Set compares are made one stage early, against the entry that each
-  // history position will hold in the next cycle.
-  logic l3_match_update;
-  logic l3_match_history1;
-  logic l3_match_history2;
-  logic l4_match_update;
+  // The merge and forward selects are registered. Each is set from the set
+  // compare against the entry that its history position will hold in the
+  // next cycle, and from the outcome of the lookup now in L4.
+  logic       write_next;
+  logic       history1_match;
+  logic       history2_match;
+  logic [2:0] merge_next;
+  logic       forward_next;
+
+  assign write_next = writer && !rst;
+  assign history1_match = !rst && update_valid && l2_line[SET_BITS-1:0] == update_set_q;
+  assign history2_match = !rst && history1_valid && l2_line[SET_BITS-1:0] == history1_set;
+  assign merge_next[0] = write_next && l2_line[SET_BITS-1:0] == l4_line[SET_BITS-1:0];
+  assign merge_next[1] = history1_match && !merge_next[0];
+  assign merge_next[2] = history2_match && !history1_match && !merge_next[0];
+  assign forward_next = write_next && l3_line[SET_BITS-1:0] == l4_line[SET_BITS-1:0];
 
   always_ff @(posedge clk) begin
-    l3_match_update <= l2_line[SET_BITS-1:0] == l4_line[SET_BITS-1:0];
-    l3_match_history1 <= l2_line[SET_BITS-1:0] == update_set_q;
-    l3_match_history2 <= l2_line[SET_BITS-1:0] == history1_set;
-    l4_match_update <= l3_line[SET_BITS-1:0] == l4_line[SET_BITS-1:0];
+    merge_select <= merge_next;
   end
 
-  assign merge_select[0] = l3_match_update && update_valid;
-  assign merge_select[1] = l3_match_history1 && history1_valid && !merge_select[0];
-  assign merge_select[2] = l3_match_history2 && history2_valid && !merge_select[0] && !merge_select[1];
-  assign forward = l4_match_update && update_valid;
+  // Copies of the forward select drive the view and the victim line alone,
+  // apart from the wide image selects in the slices. All copies are kept,
+  // because synthesis merges equal registers.
+  logic view_forward;
+  logic victim_forward;
+
+  (* keep *) always_ff @(posedge clk) begin
+    forward <= forward_next;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    view_forward <= forward_next;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    victim_forward <= forward_next;
+  end
 
   // forwarding and error flags of replaced words
   logic [DATA_BITS-1:0] words [WAYS];
-  logic [PLRU_BITS-1:0] lookup_tree;
   logic [WAYS-1:0]      corrected_kept;
   logic [WAYS-1:0]      uncorrectable_kept;
   logic                 plru_error_kept;
@@ -241,82 +287,97 @@ module sf_decision
     end
   end
 
-  assign lookup_tree = forward ? forward_tree : merged_tree;
   assign corrected_kept = forward ? '0 : corrected;
   assign uncorrectable_kept = forward ? '0 : uncorrectable;
   assign plru_error_kept = plru_error && !forward;
 
+  // The L4 view of the set (tag hits, the hit word, the way to fill, its
+  // line and whether every enabled way is taken) is worked out a cycle
+  // ahead and registered twice, from the L3 image and from the image that
+  // the update of the lookup now in L4 leaves. Both use the way enables of
+  // the next cycle.
+  typedef struct packed {
+    logic [1:0]          present;
+    logic [TAG_BITS-1:0] tag;
+  } victim_t;
+
+  typedef struct packed {
+    logic [WAYS-1:0] tag_hit;
+    logic [1:0]      hit_state;
+    logic [1:0]      hit_present;
+    logic [WAYS-1:0] fill;
+    victim_t         victim;
+    logic            full;
+  } view_t;
+
+  function automatic view_t set_view(input logic [WAYS-1:0][DATA_BITS-1:0] image,
+                                     input logic [PLRU_BITS-1:0] tree,
+                                     input logic [TAG_BITS-1:0] tag,
+                                     input logic [WAYS-1:0] enable);
+    logic [WAYS-1:0]      occupied;
+    logic [WAYS-1:0]      tag_hit;
+    logic [WAYS-1:0]      first_hit;
+    logic [WAYS-1:0]      fill;
+    logic [DATA_BITS-1:0] hit_word;
+    logic [DATA_BITS-1:0] fill_word;
+    way_data_t            word;
+    way_data_t            hit_fields;
+    for (int i = 0; i < WAYS; i++) begin
+      word = image[i];
+      occupied[i] = word.state != STATE_INVALID;
+      tag_hit[i] = occupied[i] && word.tag == tag;
+    end
+    first_hit = lowest_one(tag_hit);
+    fill = fill_choice(occupied, tree, enable);
+    hit_word = '0;
+    fill_word = '0;
+    for (int i = 0; i < WAYS; i++) begin
+      if (first_hit[i]) begin
+        hit_word = hit_word | image[i];
+      end
+      if (fill[i]) begin
+        fill_word = fill_word | image[i];
+      end
+    end
+    hit_fields = hit_word;
+    return {tag_hit, hit_fields.state, hit_fields.present, fill, fill_word[FIELD_STATE-1:0],
+            (~occupied & enable) == '0};
+  endfunction
+
+  view_t                merged_view;
+  view_t                forwarded_view;
+  logic [PLRU_BITS-1:0] merged_tree;
+  logic [PLRU_BITS-1:0] forwarded_tree;
+  view_t                view;
+  victim_t              view_victim;
+  logic [PLRU_BITS-1:0] lookup_tree;
+
+  assign view = view_forward ? forwarded_view : merged_view;
+  assign view_victim = victim_forward ? forwarded_view.victim : merged_view.victim;
+  assign lookup_tree = view_forward ? forwarded_tree : merged_tree;
+
   // tag compare
   logic [TAG_BITS-1:0] l4_tag;
   logic [SET_BITS-1:0] l4_set;
-  logic [WAYS-1:0]     tag_hit;
   logic [WAYS-1:0]     hit_way;
   logic                hit;
   way_data_t           hit_data;
 
   assign l4_tag = l4_line[LINE_BITS-1:SET_BITS];
   assign l4_set = l4_line[SET_BITS-1:0];
+  // the tag of a hit word is the lookup's own, and no field is used on a miss
+  assign hit = |view.tag_hit;
+  assign hit_way = lowest_one(view.tag_hit);
+  assign hit_data = {view.hit_state, view.hit_present, l4_tag};
 
-  always_comb begin
-    for (int i = 0; i < WAYS; i++) begin
-      tag_hit[i] = words[i][FIELD_STATE +: 2] != STATE_INVALID && words[i][TAG_BITS-1:0] == l4_tag;
-    end
-  end
-
-  assign hit = |tag_hit;
-  assign hit_way = lowest_one(tag_hit);
-
-  always_comb begin
-    hit_data = '0;
-    for (int i = 0; i < WAYS; i++) begin
-      if (hit_way[i]) begin
-        hit_data = hit_data | words[i];
-      end
-    end
-  end
-
-  // The way to fill is chosen from the merged and the forwarded image in
-  // parallel, so the victim compare does not wait for the forwarding mux.
-  logic [WAYS-1:0] merged_valid;
-  logic [WAYS-1:0] forwarded_valid;
-  logic [WAYS-1:0] merged_free;
-  logic [WAYS-1:0] forwarded_free;
-  logic [WAYS-1:0] merged_fill;
-  logic [WAYS-1:0] forwarded_fill;
+  // way to fill
   logic [WAYS-1:0] fill_way;
+  victim_t         fill_data;
   logic            victim_exists;
-  way_data_t       merged_fill_data;
-  way_data_t       forwarded_fill_data;
-  way_data_t       fill_data;
 
-  always_comb begin
-    for (int i = 0; i < WAYS; i++) begin
-      merged_valid[i] = merged_words[i][FIELD_STATE +: 2] != STATE_INVALID;
-      forwarded_valid[i] = forward_words[i][FIELD_STATE +: 2] != STATE_INVALID;
-    end
-  end
-
-  assign merged_free = ~merged_valid & way_enable;
-  assign forwarded_free = ~forwarded_valid & way_enable;
-  assign merged_fill = |merged_free ? lowest_one(merged_free) : WAYS'(1) << plru_victim(merged_tree, way_enable);
-  assign forwarded_fill = |forwarded_free ? lowest_one(forwarded_free) : WAYS'(1) << plru_victim(forward_tree, way_enable);
-
-  always_comb begin
-    merged_fill_data = '0;
-    forwarded_fill_data = '0;
-    for (int i = 0; i < WAYS; i++) begin
-      if (merged_fill[i]) begin
-        merged_fill_data = merged_fill_data | merged_words[i];
-      end
-      if (forwarded_fill[i]) begin
-        forwarded_fill_data = forwarded_fill_data | forward_words[i];
-      end
-    end
-  end
-
-  assign fill_way = forward ? forwarded_fill : merged_fill;
-  assign fill_data = forward ? forwarded_fill_data : merged_fill_data;
-  assign victim_exists = |way_enable && !(forward ? |forwarded_free : |merged_free);
+  assign fill_way = view.fill;
+  assign fill_data = view_victim;
+  assign victim_exists = |way_enable && view.full;
 
   // filter outcome of a read
   logic       l4_read;
@@ -367,14 +428,27 @@ module sf_decision
   end
 
   // victim compare and retry
-  logic l4_dropped_now;
-  logic line_conflict;
-  logic read_retry;
-  logic read_done;
-  logic give_up_done;
+  logic [LINE_BITS-1:0] victim_line;
+  logic                 l4_dropped_now;
+  logic                 line_conflict;
+  logic                 read_retry;
+  logic                 read_done;
+  logic                 give_up_done;
 
   assign victim_line = {fill_data.tag, l4_set};
+  assign merged_victim_tag = merged_view.victim.tag;
+  assign forwarded_victim_tag = forwarded_view.victim.tag;
+  assign victim_forwarded = victim_forward;
   assign victim_present = fill_data.present;
+
+  // The entry and snoop writes take the victim line from a second select, on
+  // the other copy of the forward select, so that the compares keep a light
+  // load.
+  victim_t victim_written;
+
+  assign victim_written = forward ? forwarded_view.victim : merged_view.victim;
+  assign victim_write_line = {victim_written.tag, l4_write_set};
+
   assign line_conflict = (issue_valid && issue_line == victim_line)
                       || (l2_valid && l2_line == victim_line)
                       || (l3_valid && l3_line == victim_line);
@@ -383,61 +457,102 @@ module sf_decision
   assign read_retry = l4_cancelled || l4_dropped_now
                    || (!hit && (way_enable == '0 || (victim_exists && (victim_hit || line_conflict))));
   assign read_done = l4_admitted && !read_retry;
-  assign l4_release = l4_admitted && read_retry;
+  assign l4_retry = read_retry;
   assign give_up_done = l4_valid && l4_give_up && !l4_refused && !l4_dropped_now;
   assign writer = read_done || give_up_done;
   assign victim_candidate = l4_admitted && !hit && victim_exists;
-  assign victim_allocate = read_done && !hit && victim_exists;
 
   // Update written at L5. A way is written only when it changes or held an
-  // error, and the write enables are qualified with the outcome in L5.
+  // error, and the write enables are qualified with the outcome in L5. A
+  // read that misses always changes its way, because a free way was INVALID
+  // and a victim holds another tag.
   logic [WAYS-1:0] read_way;
-  way_data_t       old_data;
   logic            changed;
 
   assign read_way = hit ? hit_way : fill_way;
   assign update_way = l4_read ? read_way : (l4_give_up ? hit_way : '0);
   assign update_word = l4_read ? read_data : give_up_data;
-  assign old_data = l4_read && !hit ? fill_data : hit_data;
-  assign changed = update_word != old_data;
+  assign changed = (l4_read && !hit) || update_word != hit_data;
   assign update_write = (update_way & {WAYS{changed}}) | corrected_kept | uncorrectable_kept;
   assign update_tree = l4_read ? plru_touch(lookup_tree, way_index(read_way)) : lookup_tree;
   assign plru_write = l4_read || plru_error_kept;
   assign update_set = l4_set;
 
+  // views for the next lookup, registered
+  logic [WAYS-1:0][DATA_BITS-1:0] l3_image;
+  logic [WAYS-1:0][DATA_BITS-1:0] next_image;
+  logic [TAG_BITS-1:0]            l3_tag;
+  view_t                          l3_view;
+  view_t                          next_view;
+
+  always_comb begin
+    for (int i = 0; i < WAYS; i++) begin
+      l3_image[i] = l3_words[i];
+      next_image[i] = update_way[i] ? update_word : words[i];
+    end
+  end
+
+  assign l3_tag = l3_line[LINE_BITS-1:SET_BITS];
+  assign l3_view = set_view(l3_image, l3_tree, l3_tag, way_enable_next);
+  assign next_view = set_view(next_image, update_tree, l3_tag, way_enable_next);
+
+  always_ff @(posedge clk) begin
+    merged_view <= l3_view;
+    forwarded_view <= next_view;
+    merged_tree <= l3_tree;
+    forwarded_tree <= update_tree;
+  end
+
   // queue pushes
-  assign snoop_line = hit ? l4_line : victim_line;
+  assign snoop_line = {hit ? l4_tag : victim_written.tag, l4_write_set};
   assign snoop_kind = hit && !l4_read_own ? SNOOP_SHARE : SNOOP_INVALIDATE;
   assign snoop_backinval = !hit;
   assign snoop_victim = victim_entry;
 
-  // A lookup of a bus in reset is dropped, so the bus reset term is
-  // redundant for the defer push. It lets synthesis see that no push meets
-  // a queue flush, which removes a false path through the flush logic.
+  // The queues take the fields and the push of every admitted read ahead of
+  // the outcome, and the registered outcome (update_valid) confirms the push
+  // in the next cycle. A lookup of a bus in reset is dropped, so the bus
+  // reset term is redundant for the defer push, but the queues rely on it,
+  // because a queue being flushed takes no push.
+  assign snoop_write = l4_admitted;
+
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      snoop_push[b] = !bus_reset[b] && read_done
-                   && ((cross_snoop && l4_bus != 1'(b)) || (victim_allocate && victim_present[b]));
-      defer_push[b] = !bus_reset[b] && read_done && l4_deferred && l4_bus == 1'(b);
+      snoop_push[b] = !bus_reset[b] && l4_admitted
+                   && ((cross_snoop && l4_bus != 1'(b)) || (victim_candidate && victim_present[b]));
+      defer_write[b] = l4_admitted && l4_deferred && l4_bus == 1'(b);
+      defer_push[b] = !bus_reset[b] && defer_write[b];
     end
   end
 
   assign defer_did = l4_did;
   assign defer_agent = l4_agent;
 
-  // error counts
+  // Error counts are registered without the outcome and qualified with the
+  // registered outcome, to keep the late end of L4 off the counters. Only the
+  // sticky error bit takes the outcome at this edge.
+  logic [3:0] corrected_found;
+  logic [3:0] uncorrectable_found;
+  logic [3:0] corrected_found_q;
+  logic [3:0] uncorrectable_found_q;
+
   always_comb begin
-    corrected_count = 4'(plru_error_kept);
-    uncorrectable_count = '0;
+    corrected_found = 4'(plru_error_kept);
+    uncorrectable_found = '0;
     for (int i = 0; i < WAYS; i++) begin
-      corrected_count = corrected_count + 4'(corrected_kept[i]);
-      uncorrectable_count = uncorrectable_count + 4'(uncorrectable_kept[i]);
-    end
-    if (!writer) begin
-      corrected_count = '0;
-      uncorrectable_count = '0;
+      corrected_found = corrected_found + 4'(corrected_kept[i]);
+      uncorrectable_found = uncorrectable_found + 4'(uncorrectable_kept[i]);
     end
   end
+
+  always_ff @(posedge clk) begin
+    corrected_found_q <= corrected_found;
+    uncorrectable_found_q <= uncorrectable_found;
+  end
+
+  assign corrected_count = update_valid ? corrected_found_q : '0;
+  assign uncorrectable_count = update_valid ? uncorrectable_found_q : '0;
+  assign uncorrectable_seen = writer && uncorrectable_found != 4'd0;
 
   // result register
   logic                  result_valid;
@@ -500,11 +615,15 @@ module sf_decision
   end
 
   // invariants
-  assert property (@(posedge clk) disable iff (rst) (update_way & (update_way - 1'b1)) == '0)
-    else $error("more than one way updated");
-  assert property (@(posedge clk) disable iff (rst) !l4_admitted || (l4_valid && l4_read))
-    else $error("admitted lookup is not a read");
-  assert property (@(posedge clk) disable iff (rst) (merge_select & (merge_select - 1'b1)) == '0)
-    else $error("merge from more than one history entry");
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert ((update_way & (update_way - 1'b1)) == '0)
+        else $error("more than one way updated");
+      assert (!l4_admitted || (l4_valid && l4_read))
+        else $error("admitted lookup is not a read");
+      assert ((merge_select & (merge_select - 1'b1)) == '0)
+        else $error("merge from more than one history entry");
+    end
+  end
 
 endmodule

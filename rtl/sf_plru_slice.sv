@@ -13,10 +13,9 @@ module sf_plru_slice
 
   // L3 merge
   input  logic [2:0]           merge_select,
+  output logic [PLRU_BITS-1:0] l3_tree,
 
-  // L4 trees and flag
-  output logic [PLRU_BITS-1:0] merged_tree,
-  output logic [PLRU_BITS-1:0] update_data,
+  // L4 flag
   output logic                 parity_error,
 
   // L4 update
@@ -46,7 +45,6 @@ module sf_plru_slice
   logic [PLRU_BITS-1:0] history1;
   logic [PLRU_BITS-1:0] history2;
   logic [PLRU_BITS-1:0] merged;
-  logic [PLRU_BITS-1:0] merged_q;
   logic                 error_q;
 
   assign merged = merge_select[0] ? update_q
@@ -55,12 +53,10 @@ module sf_plru_slice
                 : image;
 
   always_ff @(posedge clk) begin
-    merged_q <= merged;
     error_q <= error && merge_select == 3'b000;
   end
 
-  assign merged_tree = merged_q;
-  assign update_data = update_q;
+  assign l3_tree = merged;
   assign parity_error = error_q;
 
   // update register and history

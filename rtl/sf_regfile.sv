@@ -15,12 +15,14 @@ module sf_regfile #(
 
   // controls
   output logic [7:0]  way_enable,
+  output logic [7:0]  way_enable_next,
   output logic [5:0]  tracker_limit,
   output logic        err_uncorrectable,
 
   // status
   input  logic [3:0]  corrected_count,
   input  logic [3:0]  uncorrectable_count,
+  input  logic        uncorrectable_seen,
   input  logic [5:0]  tracker_in_use,
   input  logic        sweep_busy
 );
@@ -44,10 +46,12 @@ module sf_regfile #(
   logic        clear_uncorrectable;
   logic        clear_sticky;
   logic [5:0]  limit_written;
-  logic [15:0] corrected;
-  logic [15:0] uncorrectable;
+  logic [15:0] corrected_base;
+  logic [15:0] uncorrectable_base;
   logic [16:0] corrected_sum;
   logic [16:0] uncorrectable_sum;
+  logic [15:0] corrected;
+  logic [15:0] uncorrectable;
   logic [31:0] read_value;
   logic        way_gclk;
   logic        limit_gclk;
@@ -96,6 +100,11 @@ module sf_regfile #(
     end
   end
 
+  // The value after this edge, for the fill choice made a cycle ahead. The
+  // reset term is left out, because no lookup that reaches L4 is in flight
+  // during a core reset, and it keeps the reset tree off the L3 paths.
+  assign way_enable_next = write_way_enable ? wdata[7:0] : way_enable;
+
   // tracker limit
   sf_clock_gate u_limit_gate (
     .clk        (clk),
@@ -115,10 +124,14 @@ module sf_regfile #(
   assign tracker_limit = (limit_written > 6'(TRACKER_ENTRIES)) ? 6'(TRACKER_ENTRIES) : limit_written;
 
   // error counters
-  // a write clears a counter before the errors of its own cycle are added
-  assign corrected_sum     = (clear_corrected ? 17'd0 : {1'b0, corrected}) + 17'(corrected_count);
-  assign uncorrectable_sum = (clear_uncorrectable ? 17'd0 : {1'b0, uncorrectable}) + 17'(uncorrectable_count);
+  // The counts arrive a cycle after their lookup, so a counter reads as its
+  // base plus the count, which gives the same value at the same edge.
+  assign corrected_sum     = {1'b0, corrected_base} + 17'(corrected_count);
+  assign uncorrectable_sum = {1'b0, uncorrectable_base} + 17'(uncorrectable_count);
+  assign corrected         = corrected_sum[16] ? '1 : corrected_sum[15:0];
+  assign uncorrectable     = uncorrectable_sum[16] ? '1 : uncorrectable_sum[15:0];
 
+  // a write clears a counter before the errors of its own cycle are added
   sf_clock_gate u_corrected_gate (
     .clk        (clk),
     .enable     (rst | clear_corrected | (|corrected_count)),
@@ -127,12 +140,10 @@ module sf_regfile #(
   );
 
   always_ff @(posedge corrected_gclk) begin
-    if (rst) begin
-      corrected <= '0;
-    end else if (corrected_sum[16]) begin
-      corrected <= '1;
+    if (rst || clear_corrected) begin
+      corrected_base <= '0;
     end else begin
-      corrected <= corrected_sum[15:0];
+      corrected_base <= corrected;
     end
   end
 
@@ -144,12 +155,10 @@ module sf_regfile #(
   );
 
   always_ff @(posedge uncorrectable_gclk) begin
-    if (rst) begin
-      uncorrectable <= '0;
-    end else if (uncorrectable_sum[16]) begin
-      uncorrectable <= '1;
+    if (rst || clear_uncorrectable) begin
+      uncorrectable_base <= '0;
     end else begin
-      uncorrectable <= uncorrectable_sum[15:0];
+      uncorrectable_base <= uncorrectable;
     end
   end
 
@@ -157,7 +166,7 @@ module sf_regfile #(
   always_ff @(posedge clk) begin
     if (rst) begin
       err_uncorrectable <= 1'b0;
-    end else if (uncorrectable_count != 4'd0) begin
+    end else if (uncorrectable_seen) begin
       err_uncorrectable <= 1'b1;
     end else if (clear_sticky) begin
       err_uncorrectable <= 1'b0;

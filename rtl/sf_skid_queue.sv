@@ -40,7 +40,7 @@ module sf_skid_queue (
   logic       push;
   logic       pop;
 
-  assign incoming = '{addr: port_addr, kind: port_type, agent: port_agent, did: port_did};
+  assign incoming = {port_addr, port_type, port_agent, port_did};
   assign empty    = count == 4'd0;
 
   // bypass when empty

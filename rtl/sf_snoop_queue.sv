@@ -9,7 +9,9 @@ module sf_snoop_queue #(
   input  logic [2:0]                 slice_id,
 
   // push at the end of l4
+  input  logic                       write,
   input  logic                       push,
+  input  logic                       commit,
   input  logic [26:0]                push_line,
   input  logic                       push_kind,
   input  logic                       push_backinval,
@@ -18,7 +20,7 @@ module sf_snoop_queue #(
   // output register in the bus port
   input  logic                       snp_free,
   input  logic                       snp_done_seen,
-  output logic                       snp_load,
+  output logic                       snp_offer,
   output logic [29:0]                snp_load_addr,
   output logic                       snp_load_kind,
 
@@ -32,48 +34,71 @@ module sf_snoop_queue #(
   logic                  kind     [DEPTH];
   logic                  backinval[DEPTH];
   logic [ENTRY_BITS-1:0] victim   [DEPTH];
-  logic [DEPTH-1:0]      occupied;
   logic [2:0]            head;
   logic [2:0]            send;
   logic [2:0]            tail;
   logic [3:0]            count;
+  logic [2:0]            tail_base;
+  logic [3:0]            count_base;
+  logic                  pushed;
+  logic                  push_taken;
+  logic [DEPTH-1:0]      tail_slot;
+  logic [DEPTH-1:0]      occupied;
   logic [3:0]            sent;
+  logic                  snp_load;
   logic                  done;
 
   // sent snoops wait for done between head and send
-  assign snp_load = (count != sent) & snp_free & ~flush;
-  assign done     = snp_done_seen & (sent != 4'd0);
+  assign snp_offer = (count != sent) & ~flush;
+  assign snp_load  = snp_offer & snp_free;
+  assign done      = snp_done_seen & (sent != 4'd0);
 
   assign snp_load_addr = {line[send][26:9], slice_id, line[send][8:0]};
   assign snp_load_kind = kind[send];
 
+  // A push arrives before the outcome of its lookup and is held in a
+  // register of its own. It counts from the next cycle on, once commit (the
+  // registered outcome) shows that the lookup was not retried, which keeps
+  // the late outcome off the pointers.
+  assign push_taken = pushed & commit;
+  assign tail       = tail_base + 3'(push_taken);
+  assign count      = count_base + 4'(push_taken);
+
+  // the tail slot, decoded both ways ahead of the confirmation
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      tail_slot[i] = push_taken ? tail_base + 3'd1 == 3'(i) : tail_base == 3'(i);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || flush) begin
-      head  <= '0;
-      send  <= '0;
-      tail  <= '0;
-      count <= '0;
-      sent  <= '0;
+      head       <= '0;
+      send       <= '0;
+      tail_base  <= '0;
+      count_base <= '0;
+      pushed     <= 1'b0;
+      sent       <= '0;
     end else begin
-      if (push) begin
-        tail <= tail + 3'd1;
-      end
+      pushed <= push;
+      tail_base <= tail;
       if (snp_load) begin
         send <= send + 3'd1;
       end
       if (done) begin
         head <= head + 3'd1;
       end
-      count <= count + 4'(push) - 4'(done);
-      sent  <= sent + 4'(snp_load) - 4'(done);
+      count_base <= count - 4'(done);
+      sent <= sent + 4'(snp_load) - 4'(done);
     end
   end
 
   assign free_slots = 4'(DEPTH) - count;
 
-  // slots
+  // The tail slot takes the fields whenever a push may come. Admission keeps
+  // that slot free.
   for (genvar i = 0; i < DEPTH; i++) begin : g_slot
-    logic                  write;
+    logic                  slot_write;
     logic                  gclk;
     logic [26:0]           stored_line;
     logic                  stored_kind;
@@ -81,11 +106,11 @@ module sf_snoop_queue #(
     logic [ENTRY_BITS-1:0] stored_victim;
     logic [2:0]            offset;
 
-    assign write = push && tail == 3'(i);
+    assign slot_write = write && tail_slot[i];
 
     sf_clock_gate u_gate (
       .clk        (clk),
-      .enable     (write),
+      .enable     (slot_write),
       .test_enable(scan_en),
       .gclk       (gclk)
     );
@@ -102,12 +127,12 @@ module sf_snoop_queue #(
     assign backinval[i] = stored_backinval;
     assign victim[i]    = stored_victim;
     assign offset       = 3'(i) - head;
-    assign occupied[i]  = {1'b0, offset} < count;
+    assign occupied[i]  = {1'b0, offset} < count_base;
   end
 
   // back-invalidations done
-  // a bus reset counts every back-invalidation still held as done, the one
-  // pushed at that edge included
+  // A bus reset counts every back-invalidation still held as done. The slot
+  // of a push confirmed in this cycle is added last.
   always_comb begin
     backinval_done = '0;
     if (flush) begin
@@ -116,8 +141,8 @@ module sf_snoop_queue #(
           backinval_done[victim[i]] = 1'b1;
         end
       end
-      if (push && push_backinval) begin
-        backinval_done[push_victim] = 1'b1;
+      if (push_taken && backinval[tail_base]) begin
+        backinval_done[victim[tail_base]] = 1'b1;
       end
     end else if (done && backinval[head]) begin
       backinval_done[victim[head]] = 1'b1;

@@ -14,6 +14,7 @@ module sf_tracker
   input  logic                  issue_bus,
   input  logic [3:0]            issue_type,
   input  logic [LINE_BITS-1:0]  issue_line,
+  input  logic [LINE_BITS-1:0]  compare_line,
 
   // room
   input  logic [5:0]            tracker_limit,
@@ -27,14 +28,17 @@ module sf_tracker
   output logic                  l4_cancelled,
   output logic [ENTRY_BITS-1:0] l4_entry,
   output logic [ENTRIES-1:0]    l4_wait,
-  input  logic                  l4_release,
+  input  logic                  l4_retry,
 
   // victim of the lookup in L4
-  input  logic [LINE_BITS-1:0]  victim_line,
+  input  logic [SET_BITS-1:0]   l3_set,
+  input  logic [TAG_BITS-1:0]   merged_victim_tag,
+  input  logic [TAG_BITS-1:0]   forwarded_victim_tag,
+  input  logic                  victim_forwarded,
+  input  logic [LINE_BITS-1:0]  victim_write_line,
   output logic                  victim_hit,
   output logic [ENTRY_BITS-1:0] victim_entry,
   input  logic                  victim_candidate,
-  input  logic                  victim_allocate,
   input  logic [1:0]            victim_present,
 
   // memory completion
@@ -58,8 +62,11 @@ module sf_tracker
   logic [LINE_BITS-1:0] entry_line [ENTRIES];
   logic [1:0]           pending [ENTRIES];
 
+  logic                 l4_release;
+  logic                 victim_allocate;
   logic [ENTRIES-1:0]   allocate_read;
   logic [ENTRIES-1:0]   allocate_victim;
+  logic [ENTRIES-1:0]   write_read;
   logic [ENTRIES-1:0]   write_victim;
 
   // lookup stages L2 to L4
@@ -78,6 +85,12 @@ module sf_tracker
   logic [ENTRY_BITS-1:0] l3_entry;
   logic [ENTRIES-1:0]    l3_wait;
   logic                  l4_bus;
+
+  // A retry in L4 frees the read entry, and an admitted read that is not
+  // retried takes its victim entry. The retry comes late, so the valid bits
+  // take it as the last select.
+  assign l4_release = l4_admitted && l4_retry;
+  assign victim_allocate = victim_candidate && !l4_retry;
 
   // free entries
   logic [ENTRIES-1:0]    free;
@@ -109,6 +122,7 @@ module sf_tracker
   // compare of the L1 line
   logic                 issue_read;
   logic [ENTRIES-1:0]   issue_match;
+  logic [ENTRIES-1:0]   issue_waitable;
   logic [ENTRIES-1:0]   issue_wait;
   logic                 conflict;
 
@@ -116,13 +130,14 @@ module sf_tracker
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      issue_match[e] = valid[e] && entry_line[e] == issue_line;
+      issue_match[e] = valid[e] && entry_line[e] == compare_line;
     end
   end
 
   // conflict and wait entries of a read
+  assign issue_waitable = issue_match & (victim_kind | (entry_bus ^ {ENTRIES{issue_bus}}));
   assign conflict = issue_read && |(issue_match & ~victim_kind & ~(entry_bus ^ {ENTRIES{issue_bus}}));
-  assign issue_wait = issue_read && !conflict ? issue_match & (victim_kind | (entry_bus ^ {ENTRIES{issue_bus}})) : '0;
+  assign issue_wait = issue_read && !conflict ? issue_waitable : '0;
 
   // admission
   logic [5:0] limit;
@@ -130,6 +145,7 @@ module sf_tracker
   logic [1:0] pending_own;
   logic [1:0] reservation;
   logic       reserved_other;
+  logic [2:0] claim;
   logic       tracker_room;
   logic       defer_room;
   logic       snoop_room;
@@ -143,7 +159,9 @@ module sf_tracker
                      + 2'(l4_admitted && l4_bus == issue_bus);
   assign reserved_other = reservation[!issue_bus];
 
-  assign tracker_room = 7'(in_use) + 7'd2 + 7'(pending_reads) + (reserved_other ? 7'd2 : 7'd0) <= 7'(limit);
+  // the claims are taken off the limit, so that the count meets one compare
+  assign claim = 3'd2 + 3'(pending_reads) + (reserved_other ? 3'd2 : 3'd0);
+  assign tracker_room = limit >= 6'(claim) && in_use <= limit - 6'(claim);
   assign defer_room = defer_free[issue_bus] >= 5'd1 + 5'(pending_own);
   assign snoop_room = snoop_free[0] >= 4'd1 + 4'(pending_reads) + 4'(reserved_other)
                    && snoop_free[1] >= 4'd1 + 4'(pending_reads) + 4'(reserved_other);
@@ -167,8 +185,9 @@ module sf_tracker
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       allocate_read[e] = admit && lowest_free == ENTRY_BITS'(e);
-      allocate_victim[e] = victim_allocate && highest_free == ENTRY_BITS'(e);
-      write_victim[e] = victim_candidate && highest_free == ENTRY_BITS'(e);
+      write_read[e] = issue_read && free[e] && lowest_free == ENTRY_BITS'(e);
+      allocate_victim[e] = victim_candidate && highest_free == ENTRY_BITS'(e);
+      write_victim[e] = l4_admitted && free[e] && highest_free == ENTRY_BITS'(e);
     end
   end
 
@@ -179,7 +198,7 @@ module sf_tracker
   logic [ENTRIES-1:0]         cpl_match;
   logic [ENTRIES-1:0]         victim_done;
   logic [1:0]                 backinval_clear [ENTRIES];
-  logic [ENTRIES-1:0]         released;
+  logic [ENTRIES-1:0]         l4_read_entry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -197,7 +216,7 @@ module sf_tracker
                   && entry_line[e] == cpl_line;
       backinval_clear[e] = {backinval_done[1][e], backinval_done[0][e]} | bus_reset;
       victim_done[e] = valid[e] && victim_kind[e] && (pending[e] & ~backinval_clear[e]) == 2'b00;
-      released[e] = l4_release && l4_entry == ENTRY_BITS'(e);
+      l4_read_entry[e] = l4_admitted && l4_entry == ENTRY_BITS'(e);
     end
   end
 
@@ -206,33 +225,63 @@ module sf_tracker
   // are retried through the cascade instead.
   assign retire = cpl_match | victim_done | drop_release | flush_release[0] | flush_release[1];
 
-  // entries in use, counted by an adder tree
-  function automatic logic [5:0] count_ones(input logic [ENTRIES-1:0] bits);
-    logic [5:0] partial [64];
-    for (int i = 0; i < 64; i++) begin
-      partial[i] = i < ENTRIES ? 6'(bits[i]) : 6'd0;
+  // Entries in use are counted from the registered valid bits: groups of
+  // four are counted, the counts are reduced to two by carry-save adders,
+  // and one adder gives the sum.
+  localparam int GROUPS = (ENTRIES + 3) / 4;
+
+  function automatic int reduction_levels(input int terms);
+    int levels;
+    levels = 0;
+    while (terms > 2) begin
+      terms = 2 * (terms / 3) + terms % 3;
+      levels++;
     end
-    for (int width = 32; width >= 1; width = width / 2) begin
-      for (int i = 0; i < width; i++) begin
-        partial[i] = partial[2 * i] + partial[2 * i + 1];
+    return levels;
+  endfunction
+
+  localparam int LEVELS = reduction_levels(GROUPS);
+
+  function automatic logic [5:0] count_ones(input logic [ENTRIES-1:0] bits);
+    logic [4*GROUPS-1:0] padded;
+    logic [5:0]          terms [3*GROUPS];
+    logic [5:0]          reduced [3*GROUPS];
+    padded = (4*GROUPS)'(bits);
+    for (int i = 0; i < 3 * GROUPS; i++) begin
+      terms[i] = '0;
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      terms[g] = 6'(padded[4 * g]) + 6'(padded[4 * g + 1]) + 6'(padded[4 * g + 2]) + 6'(padded[4 * g + 3]);
+    end
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int i = 0; i < 3 * GROUPS; i++) begin
+        reduced[i] = '0;
+      end
+      for (int i = 0; i < GROUPS; i++) begin
+        reduced[2 * i] = terms[3 * i] ^ terms[3 * i + 1] ^ terms[3 * i + 2];
+        reduced[2 * i + 1] = ((terms[3 * i] & terms[3 * i + 1]) | (terms[3 * i] & terms[3 * i + 2])
+                           | (terms[3 * i + 1] & terms[3 * i + 2])) << 1;
+      end
+      for (int i = 0; i < 3 * GROUPS; i++) begin
+        terms[i] = reduced[i];
       end
     end
-    return partial[0];
+    return terms[0] + terms[1];
   endfunction
 
   assign in_use = count_ones(valid);
 
+  // valid bits, and the back-invalidations that a victim entry waits for
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (rst) begin
         valid[e] <= 1'b0;
         pending[e] <= 2'b00;
       end else begin
-        valid[e] <= (valid[e] && !retire[e] && !released[e]) || allocate_read[e] || allocate_victim[e];
-        if (allocate_victim[e]) begin
+        valid[e] <= l4_retry ? (valid[e] && !retire[e] && !l4_read_entry[e]) || allocate_read[e]
+                             : (valid[e] && !retire[e]) || allocate_read[e] || allocate_victim[e];
+        if (write_victim[e]) begin
           pending[e] <= victim_present & ~bus_reset;
-        end else if (allocate_read[e]) begin
-          pending[e] <= 2'b00;
         end else begin
           pending[e] <= pending[e] & ~backinval_clear[e];
         end
@@ -241,8 +290,12 @@ module sf_tracker
   end
 
   // Line, bus and kind are written only on allocation, so their clock is
-  // gated per entry. A victim line is written into the free entry before
-  // the victim compare has settled, and only the valid bit waits for it.
+  // gated per entry. They are written into free entries ahead of the
+  // outcome, for every read in L1 and for every admitted read in L4, and
+  // only the valid bits wait for admission and for the victim compare. A
+  // free entry is never compared. An admission while a read is in L4 leaves
+  // at least three entries free, so an allocated read entry is never the
+  // victim entry, and the victim can take the data select.
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic                 gated_clk;
     logic [LINE_BITS-1:0] line_q;
@@ -251,20 +304,20 @@ module sf_tracker
 
     sf_clock_gate gate (
       .clk         (clk),
-      .enable      (allocate_read[e] || write_victim[e]),
+      .enable      (write_read[e] || write_victim[e]),
       .test_enable (scan_en),
       .gclk        (gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      if (allocate_read[e]) begin
+      if (write_victim[e]) begin
+        line_q <= victim_write_line;
+        bus_q <= 1'b0;
+        victim_q <= 1'b1;
+      end else begin
         line_q <= issue_line;
         bus_q <= issue_bus;
         victim_q <= 1'b0;
-      end else begin
-        line_q <= victim_line;
-        bus_q <= 1'b0;
-        victim_q <= 1'b1;
       end
     end
 
@@ -273,23 +326,44 @@ module sf_tracker
     assign victim_kind[e] = victim_q;
   end
 
-  // victim compare
-  logic [ENTRIES-1:0] victim_match;
+  // The set half of the victim compare is made a cycle ahead, from the set
+  // of the lookup in L3 and the line that each entry holds after the edge.
+  logic [ENTRIES-1:0] victim_set_match;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      victim_match[e] = valid[e] && entry_line[e] == victim_line;
+      if (write_victim[e]) begin
+        victim_set_match[e] <= victim_write_line[SET_BITS-1:0] == l3_set;
+      end else if (write_read[e]) begin
+        victim_set_match[e] <= issue_line[SET_BITS-1:0] == l3_set;
+      end else begin
+        victim_set_match[e] <= entry_line[e][SET_BITS-1:0] == l3_set;
+      end
     end
   end
 
-  assign victim_hit = |victim_match;
+  // Both victim candidates are compared, and the forward select picks one
+  // result, so that the select does not hold up the compare.
+  logic [ENTRIES-1:0] merged_victim_match;
+  logic [ENTRIES-1:0] forwarded_victim_match;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      merged_victim_match[e] = valid[e] && victim_set_match[e]
+                            && entry_line[e][LINE_BITS-1:SET_BITS] == merged_victim_tag;
+      forwarded_victim_match[e] = valid[e] && victim_set_match[e]
+                               && entry_line[e][LINE_BITS-1:SET_BITS] == forwarded_victim_tag;
+    end
+  end
+
+  assign victim_hit = victim_forwarded ? |forwarded_victim_match : |merged_victim_match;
 
   // wait sets and retry cascade
   logic issue_cancelled;
   logic l2_waits_on_l4;
   logic l3_waits_on_l4;
 
-  assign issue_cancelled = issue_wait[l4_entry] && l4_release;
+  assign issue_cancelled = issue_read && !conflict && issue_waitable[l4_entry] && l4_release;
   assign l2_waits_on_l4 = l2_wait[l4_entry];
   assign l3_waits_on_l4 = l3_wait[l4_entry];
 
@@ -312,7 +386,7 @@ module sf_tracker
 
     l2_bus <= issue_bus;
     l2_entry <= lowest_free;
-    l2_deferred <= |issue_wait;
+    l2_deferred <= issue_read && !conflict && |issue_waitable;
     l2_cancelled <= issue_cancelled;
     l2_wait <= issue_wait & ~retire;
 
@@ -330,15 +404,21 @@ module sf_tracker
   end
 
   // invariants
-  assert property (@(posedge clk) disable iff (rst) (cpl_match & (cpl_match - 1'b1)) == '0)
-    else $error("completion matches more than one entry");
-  assert property (@(posedge clk) disable iff (rst) (retire & ~valid) == '0)
-    else $error("retirement of a free entry");
-  assert property (@(posedge clk) disable iff (rst) !admit || free[lowest_free])
-    else $error("admission without a free entry");
-  assert property (@(posedge clk) disable iff (rst) !victim_allocate || (free[highest_free] && !(admit && lowest_free == highest_free)))
-    else $error("victim entry not available");
-  assert property (@(posedge clk) disable iff (rst) !l4_release || valid[l4_entry])
-    else $error("release of a free entry");
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert ((cpl_match & (cpl_match - 1'b1)) == '0)
+        else $error("completion matches more than one entry");
+      assert ((retire & ~valid) == '0)
+        else $error("retirement of a free entry");
+      assert (!admit || free[lowest_free])
+        else $error("admission without a free entry");
+      assert (!(admit && l4_admitted) || lowest_free != highest_free)
+        else $error("read and victim entry coincide");
+      assert (!victim_allocate || (free[highest_free] && !(admit && lowest_free == highest_free)))
+        else $error("victim entry not available");
+      assert (!l4_release || valid[l4_entry])
+        else $error("release of a free entry");
+    end
+  end
 
 endmodule

@@ -13,6 +13,7 @@ module sf_way_slice
 
   // L3 merge
   input  logic [2:0]           merge_select,
+  output logic [DATA_BITS-1:0] l3_word,
 
   // L4 images and flags
   input  logic                 forward,
@@ -76,6 +77,7 @@ module sf_way_slice
     uncorrectable_q <= double_error && merge_select == 3'b000;
   end
 
+  assign l3_word = merged;
   assign merged_word = merged_q;
   assign update_data = update_q;
   assign corrected = corrected_q;

@@ -353,6 +353,7 @@ module khovsgol_sf #(
   logic [ENTRY_BITS-1:0]      l4_entry;
   logic [TRACKER_ENTRIES-1:0] l4_wait;
   logic                       l4_retry;
+  logic                       cross_snoop;
   logic [SET_BITS-1:0]        l3_set;
   logic [TAG_BITS-1:0]        merged_victim_tag;
   logic [TAG_BITS-1:0]        forwarded_victim_tag;
@@ -362,10 +363,14 @@ module khovsgol_sf #(
   logic [ENTRY_BITS-1:0]      victim_entry;
   logic                       victim_candidate;
   logic [1:0]                 victim_present;
-  logic [TRACKER_ENTRIES-1:0] backinval_done [2];
+  logic [1:0]                 reply_held;
+  logic [1:0]                 reply_transfer;
+  logic [ENTRY_BITS-1:0]      reply_entry [2];
+  logic [TRACKER_ENTRIES-1:0] snoop_done [2];
   logic [TRACKER_ENTRIES-1:0] drop_release;
   logic [TRACKER_ENTRIES-1:0] flush_release [2];
   logic [TRACKER_ENTRIES-1:0] retire;
+  logic                       retire_any;
   logic [4:0]                 defer_free [2];
   logic [3:0]                 snoop_free [2];
 
@@ -391,6 +396,7 @@ module khovsgol_sf #(
     .l4_entry             (l4_entry),
     .l4_wait              (l4_wait),
     .l4_retry             (l4_retry),
+    .cross_snoop          (cross_snoop),
     .l3_set               (l3_set),
     .merged_victim_tag    (merged_victim_tag),
     .forwarded_victim_tag (forwarded_victim_tag),
@@ -403,10 +409,14 @@ module khovsgol_sf #(
     .mem_cpl_valid        (mem_cpl_valid),
     .mem_cpl_bus          (mem_cpl_bus),
     .mem_cpl_line         ({mem_cpl_addr[29:12], mem_cpl_addr[8:0]}),
-    .backinval_done       (backinval_done),
+    .reply_held           (reply_held),
+    .reply_transfer       (reply_transfer),
+    .reply_entry          (reply_entry),
+    .snoop_done           (snoop_done),
     .drop_release         (drop_release),
     .flush_release        (flush_release),
     .retire               (retire),
+    .retire_any           (retire_any),
     .in_use               (tracker_in_use)
   );
 
@@ -544,8 +554,7 @@ module khovsgol_sf #(
   logic [1:0]            snoop_push;
   logic [LINE_BITS-1:0]  snoop_line;
   logic                  snoop_kind;
-  logic                  snoop_backinval;
-  logic [ENTRY_BITS-1:0] snoop_victim;
+  logic [ENTRY_BITS-1:0] snoop_entry;
   logic [1:0]            defer_write;
   logic [1:0]            defer_push;
   logic [7:0]            defer_did;
@@ -580,6 +589,7 @@ module khovsgol_sf #(
     .l4_cancelled         (l4_cancelled),
     .l4_entry             (l4_entry),
     .l4_retry             (l4_retry),
+    .cross_snoop          (cross_snoop),
     .l3_set               (l3_set),
     .merged_victim_tag    (merged_victim_tag),
     .forwarded_victim_tag (forwarded_victim_tag),
@@ -605,8 +615,7 @@ module khovsgol_sf #(
     .snoop_push           (snoop_push),
     .snoop_line           (snoop_line),
     .snoop_kind           (snoop_kind),
-    .snoop_backinval      (snoop_backinval),
-    .snoop_victim         (snoop_victim),
+    .snoop_entry          (snoop_entry),
     .defer_write          (defer_write),
     .defer_push           (defer_push),
     .defer_did            (defer_did),
@@ -633,10 +642,14 @@ module khovsgol_sf #(
       .push_wait      (l4_wait),
       .push_entry     (l4_entry),
       .retire         (retire),
+      .retire_any     (retire_any),
       .dfr_free       (dfr_free[b]),
       .dfr_offer      (dfr_offer[b]),
       .dfr_load_did   (dfr_load_did[b]),
       .dfr_load_agent (dfr_load_agent[b]),
+      .reply_held     (reply_held[b]),
+      .reply_transfer (reply_transfer[b]),
+      .reply_entry    (reply_entry[b]),
       .free_slots     (defer_free[b]),
       .flush_free     (flush_release[b])
     );
@@ -654,15 +667,14 @@ module khovsgol_sf #(
       .commit         (update_valid),
       .push_line      (snoop_line),
       .push_kind      (snoop_kind),
-      .push_backinval (snoop_backinval),
-      .push_victim    (snoop_victim),
+      .push_entry     (snoop_entry),
       .snp_free       (snp_free[b]),
       .snp_done_seen  (snp_done_seen[b]),
       .snp_offer      (snp_offer[b]),
       .snp_load_addr  (snp_load_addr[b]),
       .snp_load_kind  (snp_load_kind[b]),
       .free_slots     (snoop_free[b]),
-      .backinval_done (backinval_done[b])
+      .entry_done     (snoop_done[b])
     );
   end
 

@@ -39,6 +39,7 @@ module sf_decision
   input  logic                  l4_cancelled,
   input  logic [ENTRY_BITS-1:0] l4_entry,
   output logic                  l4_retry,
+  output logic                  cross_snoop,
   output logic [SET_BITS-1:0]   l3_set,
   output logic [TAG_BITS-1:0]   merged_victim_tag,
   output logic [TAG_BITS-1:0]   forwarded_victim_tag,
@@ -70,8 +71,7 @@ module sf_decision
   output logic [1:0]            snoop_push,
   output logic [LINE_BITS-1:0]  snoop_line,
   output logic                  snoop_kind,
-  output logic                  snoop_backinval,
-  output logic [ENTRY_BITS-1:0] snoop_victim,
+  output logic [ENTRY_BITS-1:0] snoop_entry,
   output logic [1:0]            defer_write,
   output logic [1:0]            defer_push,
   output logic [7:0]            defer_did,
@@ -388,7 +388,6 @@ module sf_decision
   logic       hit_owned;
   way_data_t  read_data;
   logic [1:0] read_result;
-  logic       cross_snoop;
 
   assign l4_read = l4_type == TYPE_READ || l4_type == TYPE_READ_OWN;
   assign l4_read_own = l4_type == TYPE_READ_OWN;
@@ -403,15 +402,12 @@ module sf_decision
     read_data.present = bus_bit;
     read_result = RESULT_GO;
     cross_snoop = 1'b0;
-    if (hit && !other_present) begin
-      read_data.state = hit_owned ? STATE_OWNED : STATE_SHARED;
-      read_data.present = hit_owned ? bus_bit : hit_data.present | bus_bit;
-    end else if (hit && !l4_read_own) begin
+    if (hit && other_present && !l4_read_own) begin
       read_data.state = STATE_SHARED;
       read_data.present = 2'b11;
       read_result = RESULT_SHARED;
       cross_snoop = hit_owned;
-    end else if (hit) begin
+    end else if (hit && other_present) begin
       cross_snoop = 1'b1;
     end
   end
@@ -506,8 +502,7 @@ module sf_decision
   // queue pushes
   assign snoop_line = {hit ? l4_tag : victim_written.tag, l4_write_set};
   assign snoop_kind = hit && !l4_read_own ? SNOOP_SHARE : SNOOP_INVALIDATE;
-  assign snoop_backinval = !hit;
-  assign snoop_victim = victim_entry;
+  assign snoop_entry = hit ? l4_entry : victim_entry;
 
   // The queues take the fields and the push of every admitted read ahead of
   // the outcome, and the registered outcome (update_valid) confirms the push
@@ -615,8 +610,18 @@ module sf_decision
   end
 
   // invariants
+  // The checks start once the reset has loaded this mark, because the
+  // registers may start at any value and only the reset makes them agree.
+  logic [7:0] reset_mark;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_mark <= 8'h5A;
+    end
+  end
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_mark == 8'h5A) begin
       assert ((update_way & (update_way - 1'b1)) == '0)
         else $error("more than one way updated");
       assert (!l4_admitted || (l4_valid && l4_read))

@@ -16,12 +16,16 @@ module sf_defer_queue #(
   input  logic [TRACKER_ENTRIES-1:0] push_wait,
   input  logic [ENTRY_BITS-1:0]      push_entry,
   input  logic [TRACKER_ENTRIES-1:0] retire,
+  input  logic                       retire_any,
 
   // output register in the bus port
   input  logic                       dfr_free,
   output logic                       dfr_offer,
   output logic [7:0]                 dfr_load_did,
   output logic [1:0]                 dfr_load_agent,
+  output logic                       reply_held,
+  output logic                       reply_transfer,
+  output logic [ENTRY_BITS-1:0]      reply_entry,
 
   output logic [4:0]                 free_slots,
   output logic [TRACKER_ENTRIES-1:0] flush_free
@@ -61,6 +65,11 @@ module sf_defer_queue #(
 
   assign dfr_load_did   = did[load_slot];
   assign dfr_load_agent = agent[load_slot];
+
+  // the reply in the output register belongs to the head slot
+  assign reply_held     = held & ~flush;
+  assign reply_transfer = transfer & ~flush;
+  assign reply_entry    = entry[head];
 
   // A push arrives before the outcome of its lookup and is held in a
   // register of its own. It counts from the next cycle on, once commit (the
@@ -113,7 +122,7 @@ module sf_defer_queue #(
   // wait sets
   sf_clock_gate u_wait_gate (
     .clk        (clk),
-    .enable     (write | (|retire)),
+    .enable     (write | retire_any),
     .test_enable(scan_en),
     .gclk       (wait_gclk)
   );

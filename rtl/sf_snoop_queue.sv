@@ -14,8 +14,7 @@ module sf_snoop_queue #(
   input  logic                       commit,
   input  logic [26:0]                push_line,
   input  logic                       push_kind,
-  input  logic                       push_backinval,
-  input  logic [ENTRY_BITS-1:0]      push_victim,
+  input  logic [ENTRY_BITS-1:0]      push_entry,
 
   // output register in the bus port
   input  logic                       snp_free,
@@ -25,15 +24,14 @@ module sf_snoop_queue #(
   output logic                       snp_load_kind,
 
   output logic [3:0]                 free_slots,
-  output logic [TRACKER_ENTRIES-1:0] backinval_done
+  output logic [TRACKER_ENTRIES-1:0] entry_done
 );
 
   localparam int DEPTH = 8;
 
   logic [26:0]           line     [DEPTH];
   logic                  kind     [DEPTH];
-  logic                  backinval[DEPTH];
-  logic [ENTRY_BITS-1:0] victim   [DEPTH];
+  logic [ENTRY_BITS-1:0] entry    [DEPTH];
   logic [2:0]            head;
   logic [2:0]            send;
   logic [2:0]            tail;
@@ -43,7 +41,6 @@ module sf_snoop_queue #(
   logic                  pushed;
   logic                  push_taken;
   logic [DEPTH-1:0]      tail_slot;
-  logic [DEPTH-1:0]      occupied;
   logic [3:0]            sent;
   logic                  snp_load;
   logic                  done;
@@ -102,9 +99,7 @@ module sf_snoop_queue #(
     logic                  gclk;
     logic [26:0]           stored_line;
     logic                  stored_kind;
-    logic                  stored_backinval;
-    logic [ENTRY_BITS-1:0] stored_victim;
-    logic [2:0]            offset;
+    logic [ENTRY_BITS-1:0] stored_entry;
 
     assign slot_write = write && tail_slot[i];
 
@@ -116,36 +111,23 @@ module sf_snoop_queue #(
     );
 
     always_ff @(posedge gclk) begin
-      stored_line      <= push_line;
-      stored_kind      <= push_kind;
-      stored_backinval <= push_backinval;
-      stored_victim    <= push_victim;
+      stored_line  <= push_line;
+      stored_kind  <= push_kind;
+      stored_entry <= push_entry;
     end
 
-    assign line[i]      = stored_line;
-    assign kind[i]      = stored_kind;
-    assign backinval[i] = stored_backinval;
-    assign victim[i]    = stored_victim;
-    assign offset       = 3'(i) - head;
-    assign occupied[i]  = {1'b0, offset} < count_base;
+    assign line[i]  = stored_line;
+    assign kind[i]  = stored_kind;
+    assign entry[i] = stored_entry;
   end
 
-  // back-invalidations done
-  // A bus reset counts every back-invalidation still held as done. The slot
-  // of a push confirmed in this cycle is added last.
+  // The entry that caused the oldest taken snoop (a victim, or a read that
+  // snooped the other bus) is told at done. A flush needs no report, because
+  // the tracker counts every snoop of a bus in reset as done.
   always_comb begin
-    backinval_done = '0;
-    if (flush) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        if (occupied[i] && backinval[i]) begin
-          backinval_done[victim[i]] = 1'b1;
-        end
-      end
-      if (push_taken && backinval[tail_base]) begin
-        backinval_done[victim[tail_base]] = 1'b1;
-      end
-    end else if (done && backinval[head]) begin
-      backinval_done[victim[head]] = 1'b1;
+    entry_done = '0;
+    if (done) begin
+      entry_done[entry[head]] = 1'b1;
     end
   end
 

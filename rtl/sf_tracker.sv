@@ -29,6 +29,7 @@ module sf_tracker
   output logic [ENTRY_BITS-1:0] l4_entry,
   output logic [ENTRIES-1:0]    l4_wait,
   input  logic                  l4_retry,
+  input  logic                  cross_snoop,
 
   // victim of the lookup in L4
   input  logic [SET_BITS-1:0]   l3_set,
@@ -46,12 +47,18 @@ module sf_tracker
   input  logic                  mem_cpl_bus,
   input  logic [LINE_BITS-1:0]  mem_cpl_line,
 
-  // frees and back-invalidations
-  input  logic [ENTRIES-1:0]    backinval_done [2],
+  // defer replies in the output registers, and their transfers
+  input  logic [1:0]            reply_held,
+  input  logic [1:0]            reply_transfer,
+  input  logic [ENTRY_BITS-1:0] reply_entry [2],
+
+  // frees and snoops done
+  input  logic [ENTRIES-1:0]    snoop_done [2],
   input  logic [ENTRIES-1:0]    drop_release,
   input  logic [ENTRIES-1:0]    flush_release [2],
 
   output logic [ENTRIES-1:0]    retire,
+  output logic                  retire_any,
   output logic [5:0]            in_use
 );
 
@@ -61,6 +68,8 @@ module sf_tracker
   logic [ENTRIES-1:0]   entry_bus;
   logic [LINE_BITS-1:0] entry_line [ENTRIES];
   logic [1:0]           pending [ENTRIES];
+  logic [ENTRIES-1:0]   reply_pending;
+  logic [ENTRIES-1:0]   kept;
 
   logic                 l4_release;
   logic                 victim_allocate;
@@ -196,9 +205,12 @@ module sf_tracker
   logic                       cpl_bus;
   logic [LINE_BITS-1:0]       cpl_line;
   logic [ENTRIES-1:0]         cpl_match;
-  logic [ENTRIES-1:0]         victim_done;
-  logic [1:0]                 backinval_clear [ENTRIES];
+  logic [1:0]                 snoop_clear [ENTRIES];
+  logic [ENTRIES-1:0]         snoops_owed;
+  logic [ENTRIES-1:0]         release_entry;
+  logic [ENTRIES-1:0]         snoops_over;
   logic [ENTRIES-1:0]         l4_read_entry;
+  logic [1:0]                 cross_bus;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -214,16 +226,24 @@ module sf_tracker
     for (int e = 0; e < ENTRIES; e++) begin
       cpl_match[e] = cpl_valid && valid[e] && !victim_kind[e] && entry_bus[e] == cpl_bus
                   && entry_line[e] == cpl_line;
-      backinval_clear[e] = {backinval_done[1][e], backinval_done[0][e]} | bus_reset;
-      victim_done[e] = valid[e] && victim_kind[e] && (pending[e] & ~backinval_clear[e]) == 2'b00;
+      snoop_clear[e] = {snoop_done[1][e], snoop_done[0][e]} | bus_reset;
+      snoops_owed[e] = (pending[e] & ~snoop_clear[e]) != 2'b00;
+      release_entry[e] = drop_release[e] || flush_release[0][e] || flush_release[1][e];
+      snoops_over[e] = valid[e] && (victim_kind[e] || kept[e] || release_entry[e]) && !snoops_owed[e];
       l4_read_entry[e] = l4_admitted && l4_entry == ENTRY_BITS'(e);
     end
   end
 
-  // An entry freed by a retry in L4 belongs to a lookup younger than every
-  // queued deferral, so it is left out of the retire vector and its waiters
-  // are retried through the cascade instead.
-  assign retire = cpl_match | victim_done | drop_release | flush_release[0] | flush_release[1];
+  // A read entry that a bus reset frees is kept while the snoop that its
+  // lookup sent to the other bus is owed, because the line may still be
+  // modified there. An entry freed by a retry in L4 belongs to a lookup
+  // younger than every queued deferral, so it is left out of the retire
+  // vector and its waiters are retried through the cascade instead.
+  assign retire = cpl_match | snoops_over;
+
+  // Entries are freed by a bus reset only while a bus is in reset, so that
+  // term stands in for them in the clock enable of the wait sets.
+  assign retire_any = |(cpl_match | (valid & (victim_kind | kept) & ~snoops_owed)) || |bus_reset;
 
   // Entries in use are counted from the registered valid bits: groups of
   // four are counted, the counts are reduced to two by carry-save adders,
@@ -271,21 +291,54 @@ module sf_tracker
 
   assign in_use = count_ones(valid);
 
-  // valid bits, and the back-invalidations that a victim entry waits for
+  // Valid bits, and the snoops that an entry waits for: the back-invalidations
+  // of a victim, or the snoop that a read sent to the other bus. The read's
+  // snoop is marked ahead of the retry, and the mark of a freed entry is
+  // cleared at the next edge.
+  assign cross_bus = l4_bus ? 2'b01 : 2'b10;
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (rst) begin
         valid[e] <= 1'b0;
         pending[e] <= 2'b00;
+        kept[e] <= 1'b0;
       end else begin
         valid[e] <= l4_retry ? (valid[e] && !retire[e] && !l4_read_entry[e]) || allocate_read[e]
                              : (valid[e] && !retire[e]) || allocate_read[e] || allocate_victim[e];
         if (write_victim[e]) begin
           pending[e] <= victim_present & ~bus_reset;
+        end else if (!valid[e]) begin
+          pending[e] <= 2'b00;
+        end else if (l4_read_entry[e] && cross_snoop) begin
+          pending[e] <= cross_bus & ~bus_reset;
         end else begin
-          pending[e] <= pending[e] & ~backinval_clear[e];
+          pending[e] <= pending[e] & ~snoop_clear[e];
         end
+        kept[e] <= valid[e] && !retire[e] && (kept[e] || release_entry[e]);
       end
+    end
+  end
+
+  // A deferred read stays pending from its push until its defer reply is
+  // transferred. A bus reset that keeps the entry keeps the bit, and the bit
+  // of a freed entry is cleared at the next edge.
+  logic [ENTRIES-1:0] reply_head [2];
+  logic [ENTRIES-1:0] reply_sent;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      reply_head[0][e] = reply_held[0] && reply_entry[0] == ENTRY_BITS'(e);
+      reply_head[1][e] = reply_held[1] && reply_entry[1] == ENTRY_BITS'(e);
+      reply_sent[e] = (reply_transfer[0] && reply_head[0][e]) || (reply_transfer[1] && reply_head[1][e]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reply_pending <= '0;
+    end else begin
+      reply_pending <= valid & ((reply_pending & ~reply_sent) | (l4_read_entry & {ENTRIES{l4_deferred}}));
     end
   end
 
@@ -358,14 +411,26 @@ module sf_tracker
 
   assign victim_hit = victim_forwarded ? |forwarded_victim_match : |merged_victim_match;
 
-  // wait sets and retry cascade
-  logic issue_cancelled;
-  logic l2_waits_on_l4;
-  logic l3_waits_on_l4;
+  // Wait sets and retry cascade. A read that waits on another bus's read
+  // still owed its defer reply is retried as well, because its snoop could
+  // reach that bus before the read is ordered. The test is made in L3 on the
+  // values that L4 will hold, so that it reaches the decision from registers.
+  // A reply transferred at the edge clears its bit, and because the transfer
+  // is known late, the replies in the output registers are tested apart and
+  // the transfer is registered on its own.
+  logic               issue_cancelled;
+  logic               l2_waits_on_l4;
+  logic               l3_waits_on_l4;
+  logic [ENTRIES-1:0] l3_deferred_waits;
+  logic               l4_cascade;
+  logic               l4_waits_elsewhere;
+  logic [1:0]         l4_waits_on_reply;
+  logic [1:0]         l4_reply_sent;
 
   assign issue_cancelled = issue_read && !conflict && issue_waitable[l4_entry] && l4_release;
   assign l2_waits_on_l4 = l2_wait[l4_entry];
   assign l3_waits_on_l4 = l3_wait[l4_entry];
+  assign l3_deferred_waits = l3_wait & ~retire & (reply_pending | (l4_read_entry & {ENTRIES{l4_deferred}}));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -399,13 +464,30 @@ module sf_tracker
     l4_bus <= l3_bus;
     l4_entry <= l3_entry;
     l4_deferred <= l3_deferred;
-    l4_cancelled <= l3_cancelled || (l3_waits_on_l4 && l4_release);
+    l4_cascade <= l3_cancelled || (l3_waits_on_l4 && l4_release);
     l4_wait <= l3_wait & ~retire;
+
+    l4_waits_elsewhere <= |(l3_deferred_waits & ~reply_head[0] & ~reply_head[1]);
+    l4_waits_on_reply[0] <= |(l3_deferred_waits & reply_head[0]);
+    l4_waits_on_reply[1] <= |(l3_deferred_waits & reply_head[1]);
+    l4_reply_sent <= reply_transfer;
   end
 
+  assign l4_cancelled = l4_cascade || l4_waits_elsewhere || |(l4_waits_on_reply & ~l4_reply_sent);
+
   // invariants
+  // The checks start once the reset has loaded this mark, because the
+  // registers may start at any value and only the reset makes them agree.
+  logic [7:0] reset_mark;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_mark <= 8'h5A;
+    end
+  end
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_mark == 8'h5A) begin
       assert ((cpl_match & (cpl_match - 1'b1)) == '0)
         else $error("completion matches more than one entry");
       assert ((retire & ~valid) == '0)

@@ -18,10 +18,33 @@ endef
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 COMMON := flow/common.tcl $(CONSTRAINTS)
 
-.PHONY: all synth floorplan scan pdn place_global place_detail place image check-floorplan check-floorplan-fails clean-flow
+# Each stage hangs on a digest of its own sources, which is rewritten only
+# when their content changes. A fresh checkout then rebuilds nothing that a
+# kept build folder already holds, and a changed script reruns its stage.
+INPUTS_synth := $(RTL_FILES) flow/synth.tcl flow/abc_delay.script
+INPUTS_floorplan := flow/floorplan.tcl flow/pins.tcl $(COMMON)
+INPUTS_scan := flow/scan_replace.tcl $(COMMON)
+INPUTS_pdn := flow/pdn.tcl $(COMMON)
+INPUTS_global := flow/place_global.tcl flow/pins.tcl $(COMMON)
+INPUTS_placed := flow/place_detail.tcl $(COMMON)
+INPUTS_stitched := flow/scan_stitch.tcl $(COMMON)
+INPUTS_cts := flow/cts.tcl flow/clock_report.tcl $(COMMON)
+INPUTS_repaired := flow/repair.tcl flow/clock_report.tcl $(COMMON)
+INPUTS_grouted := flow/global_route.tcl $(COMMON)
+INPUTS_routed := flow/detail_route.tcl $(COMMON)
+INPUTS_final := flow/final.tcl flow/clock_report.tcl $(COMMON)
+INPUTS_gds := flow/stream_gds.py
+
+.PHONY: all synth floorplan scan pdn place_global place_detail place stitch cts repair global_route detail_route \
+	final gds image routed_image check-floorplan check-floorplan-fails signoff clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
+
+$(FLOW_DIR)/%.inputs.sha: FORCE
+	@mkdir -p $(FLOW_DIR)
+	@{ echo $(DESIGN) $(TRACKER_ENTRIES); sha256sum $(INPUTS_$*); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -29,27 +52,76 @@ scan: $(FLOW_DIR)/scan.odb
 pdn: $(FLOW_DIR)/pdn.odb
 place_global: $(FLOW_DIR)/global.odb
 place_detail place: $(FLOW_DIR)/placed.odb
+stitch: $(FLOW_DIR)/stitched.odb
+cts: $(FLOW_DIR)/cts.odb
+repair: $(FLOW_DIR)/repaired.odb
+global_route: $(FLOW_DIR)/grouted.odb
+detail_route: $(FLOW_DIR)/routed.odb
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
 
-$(FLOW_DIR)/synth.v: $(RTL_FILES) flow/synth.tcl flow/abc_delay.script
+$(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.inputs.sha
 	mkdir -p $(FLOW_DIR)
 	yosys -q -l $(FLOW_DIR)/synth.log -c flow/synth.tcl
 	cat $(FLOW_DIR)/synth_cells.txt
 
-$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth.v flow/floorplan.tcl flow/pins.tcl $(COMMON)
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth.v $(FLOW_DIR)/floorplan.inputs.sha
 	$(call openroad,floorplan)
 
-$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/floorplan.odb flow/scan_replace.tcl $(COMMON)
+$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/scan.inputs.sha
 	$(call openroad,scan_replace)
 
-$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/scan.odb flow/pdn.tcl $(COMMON)
+$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/scan.odb $(FLOW_DIR)/pdn.inputs.sha
 	$(call openroad,pdn)
 
-$(FLOW_DIR)/global.odb: $(FLOW_DIR)/pdn.odb flow/place_global.tcl flow/pins.tcl $(COMMON)
+$(FLOW_DIR)/global.odb: $(FLOW_DIR)/pdn.odb $(FLOW_DIR)/global.inputs.sha
 	$(call openroad,place_global)
 
-$(FLOW_DIR)/placed.odb: $(FLOW_DIR)/global.odb flow/place_detail.tcl $(COMMON)
+$(FLOW_DIR)/placed.odb: $(FLOW_DIR)/global.odb $(FLOW_DIR)/placed.inputs.sha
 	$(call openroad,place_detail)
 	cat $(FLOW_DIR)/placed_timing.txt
+
+$(FLOW_DIR)/stitched.odb: $(FLOW_DIR)/placed.odb $(FLOW_DIR)/stitched.inputs.sha
+	$(call openroad,scan_stitch)
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/stitched.odb $(FLOW_DIR)/cts.inputs.sha
+	$(call openroad,cts)
+	cat $(FLOW_DIR)/cts_clocks.txt
+
+$(FLOW_DIR)/repaired.odb: $(FLOW_DIR)/cts.odb $(FLOW_DIR)/repaired.inputs.sha
+	$(call openroad,repair)
+	cat $(FLOW_DIR)/repaired_timing.txt
+
+$(FLOW_DIR)/grouted.odb: $(FLOW_DIR)/repaired.odb $(FLOW_DIR)/grouted.inputs.sha
+	$(call openroad,global_route)
+
+$(FLOW_DIR)/routed.odb: $(FLOW_DIR)/grouted.odb $(FLOW_DIR)/routed.inputs.sha
+	$(call openroad,detail_route)
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/routed.odb $(FLOW_DIR)/final.inputs.sha
+	$(call openroad,final)
+	cat $(FLOW_DIR)/final_timing.txt
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/gds.inputs.sha
+	klayout -zz -r flow/stream_gds.py -rd def_file=$(FLOW_DIR)/final.def -rd gds=$@ \
+	    -rd platform=$(PLATFORM_DIR) -rd sram=$(SRAM_DIR) > $(FLOW_DIR)/stream_gds.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/stream_gds.log; exit 1; }
+	tail -3 $(FLOW_DIR)/stream_gds.log
+
+routed_image: runs/routed.png
+runs/routed.png: $(FLOW_DIR)/final.gds flow/routed_image.py
+	klayout -b -r flow/routed_image.py -rd gds=$(FLOW_DIR)/final.gds -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd png=$@
+
+$(FLOW_DIR)/final.v $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb ;
+
+# both the sign-off run and the project's own checks run, whichever fails
+SIGNOFF_CHECKS := check-hold-typical check-hold-area check-skew check-xprop check-scan-shift
+
+signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v
+	status=0; \
+	signoff run signoff/khovsgol_sf.toml -j $(THREADS) --out build/signoff/full || status=1; \
+	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
+	exit $$status
 
 image: runs/placed.png
 runs/placed.png: $(FLOW_DIR)/placed.odb flow/layout_image.py

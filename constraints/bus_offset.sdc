@@ -1,7 +1,8 @@
 # bus clock arrival after core_clk, by corner
-# signoff names the corner in SIGNOFF_ROLE, and the flow times the slow corner
-set role slow
+# signoff names the corner in SIGNOFF_ROLE. The flow repairs all corners in
+# one session, so it takes the earliest and the latest arrival of any corner.
+set role flow
 if {[info exists ::env(SIGNOFF_ROLE)]} {
     set role $::env(SIGNOFF_ROLE)
 }
-set bus_offset [dict get {slow {0.5 1.5} typical {0.3 1.5} fast {0.3 0.9}} $role]
+set bus_offset [dict get {flow {0.3 1.5} slow {0.5 1.5} typical {0.3 1.5} fast {0.3 0.9}} $role]

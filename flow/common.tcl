@@ -12,6 +12,19 @@ proc read_libraries {} {
 
 # every flop stays sg13g2_sdfrbpq_1, so repair may not size one up, and it
 # adds no clock gate
+# slow, typical and fast views for the stages after the clock tree
+proc read_corner_libraries {} {
+    global platform sram_dir
+    define_corners slow typical fast
+    foreach corner {slow typical fast} cells {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C} \
+        macros {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C} {
+        read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$cells.lib
+        foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist} {
+            read_liberty -corner $corner $sram_dir/lib/${sram}_$macros.lib
+        }
+    }
+}
+
 proc set_cell_use {} {
     set_dont_use {sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdfrbp_* sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1
         sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
@@ -39,6 +52,7 @@ proc check_constrained {} {
 proc set_layers {} {
     global platform
     source $platform/setRC.tcl
+    set_wire_rc -clock -layer Metal4
     set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 }
 
@@ -57,9 +71,13 @@ proc check_supplies {} {
     }
 }
 
-proc load_checkpoint {name} {
+proc load_checkpoint {name {corners slow}} {
     global flow
-    read_libraries
+    if {$corners eq "all"} {
+        read_corner_libraries
+    } else {
+        read_libraries
+    }
     read_db $flow/$name.odb
     set_cell_use
     read_constraints

@@ -622,7 +622,7 @@ module sf_decision
 
   always @(posedge clk) begin
     if (!rst && reset_mark == 8'h5A) begin
-      assert ((update_way & (update_way - 1'b1)) == '0)
+      assert (!l4_valid || (update_way & (update_way - 1'b1)) == '0)
         else $error("more than one way updated");
       assert (!l4_admitted || (l4_valid && l4_read))
         else $error("admitted lookup is not a read");

@@ -3,3 +3,8 @@ placed_timing_driven,3f2b81d,place_detail,32,39174,31323,2231.52 x 1489.32,-6.63
 trial_global_route,3f2b81d,global_route,32,39174,31323,2231.52 x 1489.32,-11.64,-17348.6,,84,,,first_placement.rst
 placed_routability_driven,3f2b81d,place_detail,32,39174,31323,2231.52 x 1489.32,-6.455,-9140.0,-0.604,,,2043763,first_placement.rst
 placed_later_rtl,uncommitted after 33da09b,place_detail,32,39177,30966,2239.68 x 1493.10,-2.633,-94.5,-0.684,,,2023698,first_placement.rst
+placed_full_pass,working tree after bb27975,place_detail,32,39310,31047,2240.16 x 1493.10,-0.591,-27.164,-0.887,,,2025545,first_full_pass.rst
+repair_latency_range,working tree after bb27975,repair,32,39310,31047,2240.16 x 1493.10,-5.032,-1504.929,-0.030,,,2128709,bus_clock_offset.rst
+repair_offset_uncertainty,working tree after bb27975,repair,32,39310,31047,2240.16 x 1493.10,-0.039,-0.160,-0.524,,,2109528,bus_clock_offset.rst
+global_route_full_pass,working tree after bb27975,global_route,32,39310,31047,2240.16 x 1493.10,-4.917,-1400.627,-1.576,0,,2109528,first_full_pass.rst
+routed_full_pass,working tree after bb27975,final,32,39310,31047,2240.16 x 1493.10,-4.795,-848.482,-0.698,0,,2110714,first_full_pass.rst

@@ -1,0 +1,61 @@
+source flow/common.tcl
+source flow/clock_report.tcl
+set ::clock_tree_built 1
+load_checkpoint routed all
+
+set block [ord::get_db_block]
+global_connect
+check_supplies
+
+# extraction drops the router's min-area patches, so the views are written first
+write_checkpoint final
+write_def $flow/final.def
+write_verilog $flow/final.v
+
+# parasitics from the kit's extraction rules, one set for every corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $flow/final.spef
+foreach corner {slow typical fast} {
+    read_spef -corner $corner $flow/final.spef
+}
+
+report_clock_arrivals $flow/final_clocks.txt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 3 \
+    > $flow/final_paths.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 3 > $flow/final_hold_paths.rpt
+
+# area of the cells that hold repair added, against all standard cells
+set hold_area 0.0
+set cell_area 0.0
+set hold_names {}
+set listing [open $flow/hold_cells.txt]
+foreach line [split [read $listing] \n] {
+    if {$line ne ""} {
+        dict set hold_names [lindex $line 0] 1
+    }
+}
+close $listing
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} continue
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[dict exists $hold_names [$inst getName]]} {
+        set hold_area [expr {$hold_area + $area}]
+    }
+}
+
+utl::redirectFileBegin $flow/final_timing.txt
+report_wns -max -digits 3
+report_tns -max -digits 3
+report_wns -min -digits 3
+report_tns -min -digits 3
+foreach corner {slow typical fast} {
+    puts "$corner"
+    report_checks -path_delay min_max -scenes $corner -format slack_only -digits 3
+}
+puts [format "hold cells %d, %.0f um2 of %.0f um2 standard cells (%.2f%%)" [dict size $hold_names] $hold_area \
+    $cell_area [expr {100.0 * $hold_area / $cell_area}]]
+report_design_area
+utl::redirectFileEnd

@@ -3,6 +3,11 @@ load_checkpoint global
 
 detailed_placement
 optimize_mirroring
+
+# setup repair with a small margin, the RTL leaves well under a nanosecond
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
+detailed_placement
 check_placement -verbose
 
 foreach net {VDD VSS} {

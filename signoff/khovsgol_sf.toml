@@ -96,3 +96,30 @@ load_ff = 20
 scheme = "static"
 from = ["slice_id"]
 reason = "strap that changes only while the core is in reset"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where the scan chains cross clock domains"
+
+# slice bits of a completion, byte offset and unused data bits of a register write
+[[allow]]
+what = "unread_input"
+names = ["mem_cpl_addr[9]", "mem_cpl_addr[10]", "mem_cpl_addr[11]", "reg_addr[0]", "reg_addr[1]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the slice select bits of a completion are this slice's own, register addresses are word aligned, and no register has data bits above 7"
+
+# read-data bits that are 0 in every register, the ID included
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[16]", "reg_rdata[19]", "reg_rdata[20]", "reg_rdata[21]", "reg_rdata[23]", "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[29]", "reg_rdata[31]"]
+reason = "these bits are 0 in every register of the map, the ID value 0x5346 included"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_req_level", "core_ack_level"]
+reason = "request and acknowledge levels of the register handshake, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cfg_we", "cfg_addr", "cfg_wdata", "core_rdata"]
+reason = "held stable while the synchronized request or acknowledge level is high"

@@ -8,3 +8,4 @@ repair_latency_range,working tree after bb27975,repair,32,39310,31047,2240.16 x 
 repair_offset_uncertainty,working tree after bb27975,repair,32,39310,31047,2240.16 x 1493.10,-0.039,-0.160,-0.524,,,2109528,bus_clock_offset.rst
 global_route_full_pass,working tree after bb27975,global_route,32,39310,31047,2240.16 x 1493.10,-4.917,-1400.627,-1.576,0,,2109528,first_full_pass.rst
 routed_full_pass,working tree after bb27975,final,32,39310,31047,2240.16 x 1493.10,-4.795,-848.482,-0.698,0,,2110714,first_full_pass.rst
+placed_repaired,5463219,place_detail,32,41337,32567,2251.68 x 1500.66,0.000,0.000,-0.585,,,2047642,placement_repair.rst

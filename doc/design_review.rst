@@ -180,8 +180,11 @@ specification.
      - high
      - Fixed. Dropped lookups and lost results free their entries and release
        their waiters, and completions that match no entry are ignored
-       (doc/interface.rst, sections Resets and Tracker).
-     - tests/cases/bus_reset_inflight.case and resets
+       (doc/interface.rst, sections Resets and Tracker). Model checking
+       added that such an entry stays until the snoop its lookup sent to the
+       other bus is done.
+     - tests/cases/bus_reset_inflight.case, bus_reset_drops_result.case,
+       model_bus_reset_keeps_entry.case and resets
    * - The priority for a refused bus could lock out the other bus, or starve
        the refused one when room came and went.
      - medium
@@ -204,5 +207,6 @@ specification.
        before it sends requests (doc/interface.rst, section Resets, and
        doc/integration.rst). For a bus reset, the bus's caches are taken to be
        reset with it.
-     - resets, with the bus agents' caches emptied before traffic
-       resumes. The precondition itself lies outside the block.
+     - resets and tests/cases/core_reset_first_access.case, with the bus
+       agents' caches emptied before traffic resumes. The precondition
+       itself lies outside the block.

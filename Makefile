@@ -29,10 +29,10 @@ INPUTS_global := flow/place_global.tcl flow/pins.tcl $(COMMON)
 INPUTS_placed := flow/place_detail.tcl $(COMMON)
 INPUTS_stitched := flow/scan_stitch.tcl $(COMMON)
 INPUTS_cts := flow/cts.tcl flow/clock_report.tcl $(COMMON)
-INPUTS_repaired := flow/repair.tcl flow/clock_report.tcl $(COMMON)
-INPUTS_grouted := flow/global_route.tcl $(COMMON)
+INPUTS_repaired := flow/repair.tcl flow/scenes.tcl flow/clock_report.tcl $(COMMON)
+INPUTS_grouted := flow/global_route.tcl flow/scenes.tcl flow/clock_report.tcl $(COMMON)
 INPUTS_routed := flow/detail_route.tcl $(COMMON)
-INPUTS_final := flow/final.tcl flow/clock_report.tcl $(COMMON)
+INPUTS_final := flow/final.tcl flow/scenes.tcl flow/clock_report.tcl flow/scene_report.tcl $(COMMON)
 INPUTS_gds := flow/stream_gds.py
 
 .PHONY: all synth floorplan scan pdn place_global place_detail place stitch cts repair global_route detail_route \

@@ -350,7 +350,7 @@ has a halo of at least 40 um on its pin edge.
      - R0
      - south, upper channel
    * - spine, upper half
-     - ways 3 and 4, side by side, 10 um apart
+     - ways 3 and 4, side by side, 30 um apart
      - MX
      - north, upper channel
    * - spine, lower half
@@ -364,8 +364,12 @@ has a halo of at least 40 um on its pin edge.
      - north, lower channel
 
 The north row leaves a gap of about 145 um in the north-east corner. The spine
-is about 1,381 um wide and centred, so about 420 um at each end of it joins the
-two channels. The four bands are 879 um high together, which leaves an upper
+is about 1,401 um wide and centred, so about 425 um at each end of it joins the
+two channels. The SRAMs block Metal1 to Metal4, so no vertical wire crosses
+the spine except in the 30 um slot between its two columns, which carries the
+core_clk trunk to the upper channel and nets between the channels. With the
+10 um of the plan the slot was partly covered in every global-routing cell, and
+the router took the trunk around the spine's end. The four bands are 879 um high together, which leaves an upper
 and a lower channel of about 300 um each. The south edge between ways 6 and 7
 is open for about 851 um.
 
@@ -458,6 +462,29 @@ at the typical corner and 0.55 ns at the fast corner.
 The bus registers can be clocked either side of the core registers at every
 corner, so hold is repaired in both directions (core to bus and bus to core) at
 all three corners.
+
+The trees are built as follows.
+
+* core_clk is split at the spine's middle. A root buffer beside the port
+  feeds a lower half, whose tree starts at the centre of its registers, and a
+  trunk up through the slot to a buffer above the spine, where the upper
+  half's tree starts. Each half, and each clock gate's output, is a tree of
+  its own, with leaves of at most eight sinks.
+* The tree builder balances each of those trees on its own, so registers
+  behind a clock gate arrive later than those beside it, the more so the more
+  the gate drives. Each leaf buffer and each clock gate is then a unit: an
+  early unit gets buffers ahead of its input and a late one is moved once to
+  an earlier, nearby net of its half, until every unit's registers meet the
+  mean of all core_clk registers. The SRAM pins are units too, with their
+  mean 0.25 ns ahead.
+* The bus trees get buffers at their root until they are 1 ns shorter than
+  the core_clk tree. The cfg_clk tree gets them until it is as long as the
+  core_clk tree, because in scan shift one test clock drives cfg_clk and
+  core_clk.
+* The bus-clock registers are kept at their bus's end of the core, so that
+  each bus tree stays short.
+* Clock wires run on Metal4 and Metal5, the layers whose resistance the tree
+  estimate assumes.
 
 Power grid
 ----------

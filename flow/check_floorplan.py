@@ -250,7 +250,7 @@ def check_macros(report, design, cells):
                  "ways 0, 1, 2 in a north row, R0, 10 um apart from the west corner")
     report.check(all(orient[index] == "FS" for index in (3, 4)) and abs(way[3][1] - way[4][1]) < 1e-3 and
                  way[4][0] - way[3][2] >= WAY_SPACING_UM - 1e-3,
-                 "ways 3 and 4 side by side in the upper spine, MX")
+                 "ways 3 and 4 side by side in the upper spine, MX, at least 10 um apart")
     report.check(orient[5] == "N" and macros[plrus[0]][4] == "N" and
                  abs(way[5][3] - way[3][1]) < 1e-3 and abs(plru[3] - way[4][1]) < 1e-3 and
                  abs(way[5][0] - way[3][0]) < 1e-3 and abs(plru[0] - way[4][0]) < 1e-3,

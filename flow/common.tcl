@@ -53,7 +53,9 @@ proc set_layers {} {
     global platform
     source $platform/setRC.tcl
     set_wire_rc -clock -layer Metal4
-    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+    # clock wires on the two upper layers, whose resistance the clock tree
+    # estimate assumes; on Metal2 and Metal3 it is two to four times higher
+    set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 }
 
 proc check_supplies {} {

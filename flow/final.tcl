@@ -1,7 +1,8 @@
 source flow/common.tcl
+source flow/scenes.tcl
 source flow/clock_report.tcl
-set ::clock_tree_built 1
-load_checkpoint routed all
+source flow/scene_report.tcl
+load_scene_checkpoint routed
 
 set block [ord::get_db_block]
 global_connect

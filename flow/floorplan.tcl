@@ -104,10 +104,16 @@ foreach way {0 1 2} {
 place_macro -macro_name [[lindex $ways 6] getName] -location "$margin_x $margin_y" -orientation MX -exact
 place_macro -macro_name [[lindex $ways 7] getName] -location "[snap [expr {$margin_x + $width - $way_width}] $site_width] $margin_y" -orientation MX -exact
 
-# spine halfway between the outer bands, back to back
+# Spine halfway between the outer bands, back to back. SRAMs block Metal1 to
+# Metal4, so the slot between the spine's two columns is the only way up
+# through the spine on a vertical layer: 30 um leave it four routing cells
+# wide for the core_clk trunk to the upper channel and for nets between the
+# channels. At 10 um it was partly covered in every routing cell and the
+# router took the trunk around the spine's end.
+set slot 30.0
 set channel [expr {($height - 4 * $way_height) / 2}]
-set spine_x [snap [expr {$margin_x + ($width - 2 * $way_width - $spacing) / 2}] $site_width]
-set spine_x2 [snap [expr {$spine_x + $way_width + $spacing + $site_width - 1e-3}] $site_width]
+set spine_x [snap [expr {$margin_x + ($width - 2 * $way_width - $slot) / 2}] $site_width]
+set spine_x2 [snap [expr {$spine_x + $way_width + $slot + $site_width - 1e-3}] $site_width]
 set lower_y [snap [expr {$margin_y + $way_height + $channel}] $row_height]
 set upper_y [expr {$lower_y + $way_height}]
 place_macro -macro_name [[lindex $ways 3] getName] -location "$spine_x $upper_y" -orientation MX -exact

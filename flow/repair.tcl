@@ -1,9 +1,8 @@
 source flow/common.tcl
+source flow/scenes.tcl
 source flow/clock_report.tcl
 
-# port delays now count from the built tree
-set ::clock_tree_built 1
-load_checkpoint cts all
+load_scene_checkpoint cts
 
 set block [ord::get_db_block]
 estimate_parasitics -placement

@@ -5,7 +5,11 @@ FLOW_DIR ?= build/flow
 RTL_FILES ?= rtl/sf_pkg.sv $(filter-out rtl/sf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-export DESIGN TRACKER_ENTRIES THREADS FLOW_DIR RTL_FILES PLATFORM_DIR SRAM_DIR
+# ECO=1 takes the final views from the engineering-change stage (flow/eco.tcl),
+# ECO=0, the default, from the routed database
+ECO ?= 0
+FINAL_FROM := $(if $(filter 1,$(ECO)),eco,routed)
+export DESIGN TRACKER_ENTRIES THREADS FLOW_DIR RTL_FILES PLATFORM_DIR SRAM_DIR FINAL_FROM
 
 OPENROAD := openroad -no_init -no_splash -exit
 
@@ -32,10 +36,12 @@ INPUTS_cts := flow/cts.tcl flow/clock_report.tcl $(COMMON)
 INPUTS_repaired := flow/repair.tcl flow/scenes.tcl flow/clock_report.tcl $(COMMON)
 INPUTS_grouted := flow/global_route.tcl flow/scenes.tcl flow/clock_report.tcl $(COMMON)
 INPUTS_routed := flow/detail_route.tcl $(COMMON)
-INPUTS_final := flow/final.tcl flow/scenes.tcl flow/clock_report.tcl flow/scene_report.tcl $(COMMON)
+INPUTS_eco := flow/eco.tcl flow/scenes.tcl $(COMMON)
+STAMP_final := $(FINAL_FROM)
+INPUTS_final := flow/final.tcl flow/scenes.tcl flow/clock_report.tcl $(COMMON)
 INPUTS_gds := flow/stream_gds.py
 
-.PHONY: all synth floorplan scan pdn place_global place_detail place stitch cts repair global_route detail_route \
+.PHONY: all synth floorplan scan pdn place_global place_detail place stitch cts repair global_route detail_route eco \
 	final gds image routed_image check-floorplan check-floorplan-fails signoff clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -43,7 +49,7 @@ all: place check-floorplan
 
 $(FLOW_DIR)/%.inputs.sha: FORCE
 	@mkdir -p $(FLOW_DIR)
-	@{ echo $(DESIGN) $(TRACKER_ENTRIES); sha256sum $(INPUTS_$*); } | sha256sum > $@.new
+	@{ echo $(DESIGN) $(TRACKER_ENTRIES) $(STAMP_$*); sha256sum $(INPUTS_$*); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 synth: $(FLOW_DIR)/synth.v
@@ -57,6 +63,7 @@ cts: $(FLOW_DIR)/cts.odb
 repair: $(FLOW_DIR)/repaired.odb
 global_route: $(FLOW_DIR)/grouted.odb
 detail_route: $(FLOW_DIR)/routed.odb
+eco: $(FLOW_DIR)/eco.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
@@ -98,7 +105,11 @@ $(FLOW_DIR)/grouted.odb: $(FLOW_DIR)/repaired.odb $(FLOW_DIR)/grouted.inputs.sha
 $(FLOW_DIR)/routed.odb: $(FLOW_DIR)/grouted.odb $(FLOW_DIR)/routed.inputs.sha
 	$(call openroad,detail_route)
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/routed.odb $(FLOW_DIR)/final.inputs.sha
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/routed.odb $(FLOW_DIR)/eco.inputs.sha
+	$(call openroad,eco)
+	cat $(FLOW_DIR)/eco_timing.txt
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/$(FINAL_FROM).odb $(FLOW_DIR)/final.inputs.sha
 	$(call openroad,final)
 	cat $(FLOW_DIR)/final_timing.txt
 

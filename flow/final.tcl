@@ -1,8 +1,7 @@
 source flow/common.tcl
 source flow/scenes.tcl
 source flow/clock_report.tcl
-source flow/scene_report.tcl
-load_scene_checkpoint routed
+load_scene_checkpoint $::env(FINAL_FROM)
 
 set block [ord::get_db_block]
 global_connect
@@ -21,7 +20,9 @@ foreach corner {slow typical fast} {
     read_spef -corner $corner $flow/final.spef
 }
 
-report_clock_arrivals $flow/final_clocks.txt
+# clock arrivals by domain and corner come from the skew check (checks/skew.py),
+# which times one corner at a time; with scenes the sinks cannot be told
+# apart by clock here
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 3 \
     > $flow/final_paths.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 3 > $flow/final_hold_paths.rpt

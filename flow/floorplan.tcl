@@ -155,6 +155,12 @@ foreach inst $macros {
     }
 }
 
+# no cell in the slot between the spine's columns, which is kept for wires
+set west [[lindex $ways 3] getBBox]
+set east [[lindex $ways 4] getBBox]
+set south [[lindex $ways 5] getBBox]
+odb::dbBlockage_create $block [$west xMax] [$south yMin] [$east xMin] [$west yMax]
+
 set_layers
 constrain_pins
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks

@@ -9,3 +9,11 @@ repair_offset_uncertainty,working tree after bb27975,repair,32,39310,31047,2240.
 global_route_full_pass,working tree after bb27975,global_route,32,39310,31047,2240.16 x 1493.10,-4.917,-1400.627,-1.576,0,,2109528,first_full_pass.rst
 routed_full_pass,working tree after bb27975,final,32,39310,31047,2240.16 x 1493.10,-4.795,-848.482,-0.698,0,,2110714,first_full_pass.rst
 placed_repaired,5463219,place_detail,32,41337,32567,2251.68 x 1500.66,0.000,0.000,-0.585,,,2047642,placement_repair.rst
+cts_split_spine,e2b3956,cts,32,41337,32567,2251.68 x 1500.66,,,,,,,clock_trees.rst
+global_route_slot_open,e2b3956,global_route,32,41337,32567,2251.68 x 1500.66,-1.836,-106.821,0.000,0,,2132734,full_pass.rst
+routed_slot_open,e2b3956,detail_route,32,41337,32567,2251.68 x 1500.66,-1.637,-115.964,-0.068,0,0,,full_pass.rst
+global_route_maxwire500,e2b3956,global_route,32,41337,32567,2251.68 x 1500.66,-5.40,-309.48,,,,,full_pass.rst
+placed_record,e2b3956,place_detail,32,41337,32567,2251.68 x 1500.66,0.000,0.000,-0.664,,,2044490,full_pass.rst
+repaired_record,e2b3956,repair,32,41337,32567,2251.68 x 1500.66,-0.162,-0.439,0.000,,,2119590,full_pass.rst
+global_route_record,e2b3956,global_route,32,41337,32567,2251.68 x 1500.66,-1.293,-18.701,0.000,0,,2124636,full_pass.rst
+final_record,e2b3956,final,32,41337,32567,2251.68 x 1500.66,-0.757,-66.135,-0.037,0,0,2124636,full_pass.rst

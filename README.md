@@ -4,7 +4,9 @@ khovsgol-sf is one slice of the inclusive snoop filter of a dual-bus server chip
 
 ![Placed block](runs/placed.png)
 
-The block is not signed off. The first full pass from placement to GDS has run once, on an earlier RTL, and its misses are listed in signoff/pending.
+The block is not signed off. The full pass of record (runs/full_pass.rst) took the frozen RTL from synthesis to GDS and through the whole sign-off run in both modes; its misses are listed in signoff/pending with their figures.
+
+RTL freeze: the RTL is frozen at commit e2b3956, whose rtl/ is unchanged in every later commit. Coverage is 99.7% of lines and 98.5% of branches (signoff coverage check at commit 828e1f4, same RTL), against 90%, and runs in CI. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -15,16 +17,18 @@ The block is not signed off. The first full pass from placement to GDS has run o
 | RTL coverage | 90% of lines and branches | 99.7% of lines, 98.5% of branches | signoff coverage check, commit 828e1f4 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | signoff mutants check, commit 828e1f4 |
 | cells | about 31,000, at most 62,000 | 32,567 without the buffers of abc, 41,337 in all (TRACKER_ENTRIES 32) | `make synth`, commit 828e1f4 (runs/tracker_entries.rst) |
-| outline | 3:2 at 56% starting utilization | core 2251.68 x 1500.66 um at 56.0% | `make floorplan`, commit 828e1f4 |
-| placed setup, slow corner with OCV | WNS no worse than -0.42 ns | 0.000 ns, TNS 0 | `make place`, commit 828e1f4 (runs/placement_repair.rst) |
-| routed setup, slow corner | 8.47 ns met | -4.795 ns (flow), -6.13 ns (signoff) | first full pass on the RTL after commit bb27975 (runs/first_full_pass.rst) |
-| hold, three corners, both modes | met | -0.67 ns at the slow corner (signoff); typical -0.713 ns func, -1.507 ns shift | first full pass; `make check-hold-typical` |
-| hold buffers | under 8% of standard-cell area | 1.58% (789 cells) | first full pass; `make check-hold-area` |
-| clock skew and insertion | under 0.6 ns, at most 2.7 ns | core_clk 1.52 ns and 3.52 ns at the slow corner | first full pass; `make check-skew` |
-| scan shift through every chain | 8 chains shift a pattern | 8 chains of 735 or 736 flops pass | first full pass; `make check-scan-shift` |
-| no unknown control output after reset | none | none in 847 samples | `make check-xprop`, commit 828e1f4 RTL |
-| static IR drop | at most 3% on each rail | not measured | the power check needs the current RTL's routed netlist |
-| DRC and LVS | clean, with no waiver | not run | none yet |
+| outline | 3:2 at 56% starting utilization | core 2251.68 x 1500.66 um at 56.0%, die 2261.28 x 1508.22 um; 599,135 um2 of cells and 1,293,683 um2 of macros | `make floorplan`, commit 828e1f4 and the full pass of record |
+| placed setup, slow corner with OCV | WNS no worse than -0.42 ns | 0.000 ns, TNS 0 | `make place`, commit 828e1f4 (runs/placement_repair.rst), and again in the full pass of record |
+| global route setup, slow corner | reach routing near timing | -1.293 ns after repair at global route (-2.565 ns before) | full pass of record (runs/full_pass.rst) |
+| routed setup, slow corner | 8.47 ns met | -0.757 ns (flow, extracted), -1.417 ns (signoff, 1,106 endpoints) | full pass of record; full sign-off run |
+| hold, three corners, both modes | met | signoff: -0.379 ns at typical and -0.163 ns at fast, both modes (g_skid[0] count to fsb0_req_ready); own typical check: see runs/full_pass.rst | full sign-off run; `make check-hold-typical` |
+| hold buffers | under 8% of standard-cell area | 0.08% (39 cells, 637 um2) | full pass of record; `make check-hold-area` |
+| clock skew and insertion | under 0.6 ns, at most 2.7 ns | core_clk 0.530 ns with the SRAM pins (0.323 without) and 2.004 ns at the slow corner; bus trees 0.96 and 1.03 ns shorter | full pass of record; `make check-skew` |
+| scan shift through every chain | 8 chains shift a pattern | see runs/full_pass.rst | full pass of record; `make check-scan-shift` |
+| no unknown control output after reset | none | none in 847 samples | `make check-xprop` on the frozen RTL |
+| antenna | no net over the ratio | 38 nets (worst 228 against 200) | full sign-off run |
+| static IR drop | at most 3% on each rail | see runs/full_pass.rst | full sign-off run |
+| DRC and LVS | clean, with no waiver | see runs/full_pass.rst | full sign-off run |
 | sign-off | SIGNOFF PASS in both modes | not reached | signoff/pending lists each miss |
 
 Every figure in this table names the run that made it. runs/runs.csv has one row a run and runs/*.rst a record of each run that decided something.
@@ -37,13 +41,14 @@ Closed:
 - the Murphi models of the message protocol and the lookup pipeline (`make model`), whose four findings are in the specification, the reference model, the RTL and the bench
 - the RTL at full size, the reference model and the vector-replay testbench with its twelve runs
 - the constraints for func and shift, and the flow through placement at the real clock, with setup met after placement
+- the full pass from synthesis to GDS on the frozen RTL, with the core_clk tree split at the spine and balanced (skew 0.53 ns, insertion 2.0 ns), hold cells at 0.08% of the area, and the whole sign-off run in both modes (runs/full_pass.rst)
 
-Open:
+Open (each in signoff/pending with its figure):
 
-- timing after routing: the core_clk tree across the SRAM spine is 1.46 ns skewed and 3.67 ns long, and setup misses by about 5 ns once nets detour around the spine
-- hold at the fast and typical corners, antenna repair on the routed database, the min-area patches lost when the database was written after extraction, one supply short, DRC, LVS, power and IR drop
-- the full pass on the current RTL; gate-level simulation and RTL equivalence failed only because the routed netlist predates the protocol corrections
-- RTL freeze, which waits for the first passing full run
+- setup after routing: -1.42 ns at the slow corner in sign-off (-0.76 ns in the flow's extraction), worst from u_decision.l3_line[23] to forward, 1,106 endpoints
+- hold at the typical and fast corners on 55 to 80 endpoints (worst -0.38 ns), which the flow's own scenes did not show
+- 38 antenna nets and the slew and capacitance misses, which need the engineering-change stage (flow/eco.tcl, written and not yet through a run) on the routed database
+- the items of the sign-off run listed in runs/full_pass.rst
 
 ## Tools
 
@@ -72,9 +77,9 @@ The test command is `make test`, which `.ci/run` calls after installing pytest a
 | `make vectors` | drives the scenarios and directed cases through the reference model and writes tb/vectors |
 | `make bench` | builds and runs the testbench locally with Verilator |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place` | the flow through placement, each stage from the previous checkpoint |
-| `make stitch`, `cts`, `repair`, `global_route`, `detail_route`, `final`, `gds` | the rest of the flow to GDS |
+| `make stitch`, `cts`, `repair`, `global_route`, `detail_route`, `final`, `gds` | the rest of the flow to GDS; `ECO=1` puts the engineering-change stage `make eco` between routing and the final views |
 | `make check-hold-typical`, `check-hold-area`, `check-skew`, `check-xprop`, `check-scan-shift` | the project's own checks; `make checks-fail` shows each failing on a bad input |
-| `make signoff` | rebuilds from a clean checkout to GDS, runs the full sign-off and the project's checks. It has not yet run whole; the first full pass took about two hours from placement to GDS |
+| `make signoff` | rebuilds from a clean checkout to GDS, runs the full sign-off and the project's checks. The pass of record took about 2 hours 40 minutes from synthesis to GDS (placement to global routing on six threads, detailed routing 45 minutes on eight, beside a second flow), and the sign-off run about an hour on twelve jobs; the stages were run one by one, not by one `make signoff` |
 
 Each flow stage depends on a content stamp of its inputs, so a fresh checkout redoes a stage only when what it reads has changed.
 

@@ -106,3 +106,64 @@ port; that second run rerouted 3,594 nets and was stopped after 25 minutes
 in the router's first iteration (550,341 violations at 90%) to free the
 machine for the sign-off run. The stage is therefore off by default
 (``ECO=0``) and the final views come from the routed database.
+
+The project's own checks
+------------------------
+
+Run on the final database and netlist of this pass, each script called
+directly:
+
+* check-skew: PASS. core_clk 5,728 sinks, insertion 2.004 ns, skew 0.530 ns
+  with the SRAM pins and 0.323 ns without at the slow corner (0.389 and 0.295
+  ns at typical and fast); the SRAM pins lead the registers by 0.195 ns; the
+  fsb0 and fsb1 registers are clocked 0.963 and 1.033 ns ahead of the core_clk
+  registers at the slow corner, 0.67 and 0.71 ns at typical, 0.49 and 0.52 ns
+  at fast; cfg_clk insertion 1.746 ns.
+* check-hold-area: PASS. 39 hold cells, 636.9 of 830,158.8 um2, 0.08%.
+* check-hold-typical: FAIL. -0.420 ns in func and in shift at
+  fsb0_req_ready.
+* check-scan-shift: PASS. Eight chains of 742 or 743 flops, 5,941 scan
+  flops, no wrong bit.
+* check-xprop: PASS on the frozen RTL, 847 samples, no unknown control output.
+
+The hold miss at typical and fast
+---------------------------------
+
+The worst hold path at the typical corner in sign-off runs from
+g_skid[0].u_skid.count[3] (core_clk, clocked at 1.171 ns behind four
+balancing buffers) through three gates (0.42 ns) to fsb0_req_ready (fsb0_clk,
+0.9 ns of source latency and 0.57 ns of tree), against 0.65 ns of
+inter-clock uncertainty: -0.379 ns. The flow's final report read the
+typical corner's fsb0_clk hold group at +0.163 ns and found no path at all
+in the fast scene, so the scenes of the stages after the tree do not time
+the typical and fast corners as sign-off does, and hold repair there missed
+these endpoints. The cause was not traced in this pass.
+
+Sign-off run
+------------
+
+``signoff run signoff/khovsgol_sf.toml -j 12 --out build/signoff/full`` ran
+on the final database, netlist and GDS of this pass, with the pending list of
+the first full pass. runs/signoff_full_pass.txt holds its output, each line
+cut at 300 characters. What it found, besides the rows that only ask to be
+removed (structure, crossings, gatesim, power, clocks and rtl now pass, and
+their rows are gone):
+
+* slack: setup -1.417 ns at the slow corner in func, from
+  u_decision.l3_line[23] to forward, 1,106 of 12,893 endpoints; hold
+  -0.379 ns at typical and -0.163 ns at fast in both modes, from
+  g_skid[0].u_skid.count[3] to fsb0_req_ready (76 and 54 endpoints in func).
+  The slow corner in sign-off reads 0.66 ns worse than the flow's
+  extraction, whose rules are nominal; sign-off scales the capacitance by
+  1.12 for the late corner.
+* antenna: 38 nets on Metal3 over the ratio, worst 228.17 against 200.
+* electrical: at the slow corner 81 pins over the slew limit (worst way 4's
+  B_BIST_ADDR[6], 1.875 ns against 0.595 ns) and 73 over the capacitance
+  limit (place26798/X, 472 fF against 300 fF).
+* routing: the router's min-area patches are kept now, since the database is
+  written before extraction; one short between VDD and VSS on Metal4 at
+  (1323.385, 752.750) um, on the line where way 4 (MX) sits on the
+  pseudo-LRU macro (R0). The two masters' supply pins do not line up, so
+  back to back with no gap they touch.
+* lvs: VDD and VSS extract as one net, reported at place25508; the same
+  short explains it.

@@ -21,10 +21,10 @@ RTL freeze: the RTL is frozen at commit e2b3956, whose rtl/ is unchanged in ever
 | placed setup, slow corner with OCV | WNS no worse than -0.42 ns | 0.000 ns, TNS 0 | `make place`, commit 828e1f4 (runs/placement_repair.rst), and again in the full pass of record |
 | global route setup, slow corner | reach routing near timing | -1.293 ns after repair at global route (-2.565 ns before) | full pass of record (runs/full_pass.rst) |
 | routed setup, slow corner | 8.47 ns met | -0.757 ns (flow, extracted), -1.417 ns (signoff, 1,106 endpoints) | full pass of record; full sign-off run |
-| hold, three corners, both modes | met | signoff: -0.379 ns at typical and -0.163 ns at fast, both modes (g_skid[0] count to fsb0_req_ready); own typical check: see runs/full_pass.rst | full sign-off run; `make check-hold-typical` |
+| hold, three corners, both modes | met | signoff: -0.379 ns at typical and -0.163 ns at fast, both modes (g_skid[0] count to fsb0_req_ready); own typical check -0.420 ns in func and shift | full sign-off run; `make check-hold-typical` |
 | hold buffers | under 8% of standard-cell area | 0.08% (39 cells, 637 um2) | full pass of record; `make check-hold-area` |
 | clock skew and insertion | under 0.6 ns, at most 2.7 ns | core_clk 0.530 ns with the SRAM pins (0.323 without) and 2.004 ns at the slow corner; bus trees 0.96 and 1.03 ns shorter | full pass of record; `make check-skew` |
-| scan shift through every chain | 8 chains shift a pattern | see runs/full_pass.rst | full pass of record; `make check-scan-shift` |
+| scan shift through every chain | 8 chains shift a pattern | 8 chains of 742 or 743 flops, no wrong bit | full pass of record; `make check-scan-shift` |
 | no unknown control output after reset | none | none in 847 samples | `make check-xprop` on the frozen RTL |
 | antenna | no net over the ratio | 38 nets (worst 228 against 200) | full sign-off run |
 | static IR drop | at most 3% on each rail | see runs/full_pass.rst | full sign-off run |

@@ -1,11 +1,16 @@
-# From the clock tree on, each corner is a scene of its own with that
-# corner's bus-clock offsets (SIGNOFF_ROLE), as sign-off times them. One set
-# of offsets for all corners would take the earliest and the latest arrival
-# of any corner at every corner, 0.6 ns more than sign-off at the fast corner,
+# From the clock tree on, each corner is meant to be a scene of its own with
+# that corner's bus-clock offsets (SIGNOFF_ROLE), as sign-off times them. One
+# set of offsets for all corners takes the earliest and the latest arrival of
+# any corner at every corner, 0.6 ns more than sign-off at the fast corner,
 # and hold repair could not meet it beside setup. The scenes hold the
 # functional constraints with scan_en released, so that repair also sees the
 # shift paths. The scan shift mode is not a scene, because the sign-off SDC
 # helper that sets the port budgets serves one clock set at a time.
+#
+# Known defect (runs/full_pass.rst): the modes are read one after the other,
+# and the bus clocks' latency and uncertainty of the last one read (fast)
+# reach the clocks of the same name in the other modes, so every scene is
+# timed with the fast corner's bus offsets.
 
 set scenes {slow typical fast}
 

@@ -18,7 +18,9 @@ What changed since the first full pass
   all corners the repair stage saw 0.6 ns more hold requirement at the fast
   corner than sign-off does, and left -0.638 ns on core-to-bus paths
   (g_queue[0].u_defer.did to fsb0_dfr_did) that setup at the slow corner
-  would not let it buffer. With the scenes it met hold with 75 buffers.
+  would not let it buffer. With the scenes it met hold with 75 buffers, but
+  the scenes turned out to carry the fast corner's offsets in every corner
+  (see the hold miss below), so that figure is not sign-off's.
   scan shift is not a scene: the sign-off SDC helper that sets the port
   budgets serves one clock set at a time (reading shift.sdc as a second mode
   stopped in it), so the scenes keep scan_en released as before.
@@ -137,7 +139,20 @@ inter-clock uncertainty: -0.379 ns. The flow's final report read the
 typical corner's fsb0_clk hold group at +0.163 ns and found no path at all
 in the fast scene, so the scenes of the stages after the tree do not time
 the typical and fast corners as sign-off does, and hold repair there missed
-these endpoints. The cause was not traced in this pass.
+these endpoints.
+
+A report of the same endpoint in the flow's typical scene, on the final
+database with its SPEF, shows why: fsb0_clk there has 0.600 ns of source
+latency and 0.350 ns of inter-clock uncertainty, the fast corner's offsets,
+where the typical corner's are 0.9 ns and 0.65 ns (slack +0.221 ns against
+sign-off's -0.379 ns). The three modes were read one after the other, fast
+last, and the clock latency and uncertainty of the last read reached the
+clocks of the same name in the other modes; the fast scene itself reported no
+path. So every scene was repaired with the fast corner's bus offsets, which
+are the narrowest, and the per-corner scenes do not do what flow/scenes.tcl
+says. Until that is mended the scenes give no more than one set of offsets
+for all corners; the next pass needs either one session a corner for hold
+repair or offsets that do not depend on the mode.
 
 Sign-off run
 ------------

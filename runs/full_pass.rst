@@ -182,3 +182,9 @@ their rows are gone):
   back to back with no gap they touch.
 * lvs: VDD and VSS extract as one net, reported at place25508; the same
   short explains it.
+* ir: not reported by the run when the session ended; its logs read a worst
+  drop of 1.32 mV (0.11%) on VDD and 1.65 mV (0.14%) on VSS, with the supply
+  short above in the layout.
+* drc: not reported when the session ended, one deck still running 90
+  minutes into the run. The decks that had finished hold 1,449 M2.b (Metal2
+  spacing) and 18 NW.b1 (NWell spacing) markers; they were not looked into.

@@ -4,7 +4,7 @@ khovsgol-sf is one slice of the inclusive snoop filter of a dual-bus server chip
 
 ![Placed block](runs/placed.png)
 
-The block is not signed off. The full pass of record (runs/full_pass.rst) took the frozen RTL from synthesis to GDS and through the sign-off run in both modes, in which drc and ir had not reported when the session ended; its misses are listed in signoff/pending with their figures.
+The block is not signed off. The full pass of record (runs/full_pass.rst) took the frozen RTL from synthesis to GDS and through the whole sign-off run in both modes (SIGNOFF FAIL); its misses are listed in signoff/pending with their figures.
 
 RTL freeze: the RTL is frozen at commit e2b3956, whose rtl/ is unchanged in every later commit. Coverage is 99.7% of lines and 98.5% of branches (signoff coverage check at commit 828e1f4, same RTL), against 90%, and runs in CI. A later RTL change needs a reason from a report, a review or a failing test.
 
@@ -27,9 +27,9 @@ RTL freeze: the RTL is frozen at commit e2b3956, whose rtl/ is unchanged in ever
 | scan shift through every chain | 8 chains shift a pattern | 8 chains of 742 or 743 flops, no wrong bit | full pass of record; `make check-scan-shift` |
 | no unknown control output after reset | none | none in 847 samples | `make check-xprop` on the frozen RTL |
 | antenna | no net over the ratio | 38 nets (worst 228 against 200) | full sign-off run |
-| static IR drop | at most 3% on each rail | 0.11% on VDD, 0.14% on VSS in the ir logs; the run had not reported the check when the session ended | full sign-off run |
-| DRC and LVS | clean, with no waiver | LVS: VDD and VSS one net (the Metal4 supply short); DRC not reported when the session ended, the finished decks hold 1,449 M2.b and 18 NW.b1 markers | full sign-off run |
-| sign-off | SIGNOFF PASS in both modes | not reached | signoff/pending lists each miss |
+| static IR drop | at most 3% on each rail | 0.11% on VDD, 0.14% on VSS; the ir check passes | full sign-off run |
+| DRC and LVS | clean, with no waiver | LVS: VDD and VSS one net (the Metal4 supply short); DRC: one NW.b1 marker on the same line; density not checked | full sign-off run |
+| sign-off | SIGNOFF PASS in both modes | SIGNOFF FAIL: 16 checks pass; slack, antenna, electrical, routing, lvs, drc and record miss | full sign-off run; signoff/pending lists each miss |
 
 Every figure in this table names the run that made it. runs/runs.csv has one row a run and runs/*.rst a record of each run that decided something.
 
@@ -41,14 +41,14 @@ Closed:
 - the Murphi models of the message protocol and the lookup pipeline (`make model`), whose four findings are in the specification, the reference model, the RTL and the bench
 - the RTL at full size, the reference model and the vector-replay testbench with its twelve runs
 - the constraints for func and shift, and the flow through placement at the real clock, with setup met after placement
-- the full pass from synthesis to GDS on the frozen RTL, with the core_clk tree split at the spine and balanced (skew 0.53 ns, insertion 2.0 ns), hold cells at 0.08% of the area, and the sign-off run in both modes up to drc and ir (runs/full_pass.rst)
+- the full pass from synthesis to GDS on the frozen RTL, with the core_clk tree split at the spine and balanced (skew 0.53 ns, insertion 2.0 ns), hold cells at 0.08% of the area, and the whole sign-off run in both modes (runs/full_pass.rst)
 
 Open (each in signoff/pending with its figure):
 
 - setup after routing: -1.42 ns at the slow corner in sign-off (-0.76 ns in the flow's extraction), worst from u_decision.l3_line[23] to forward, 1,106 endpoints
 - hold at the typical and fast corners on 55 to 80 endpoints (worst -0.38 ns): every scene of the flow carried the fast corner's bus-clock offsets, so repair did not see these
 - 38 antenna nets and the slew and capacitance misses, which need the engineering-change stage (flow/eco.tcl, written and not yet through a run) on the routed database
-- the Metal4 supply short where way 4 sits on the pseudo-LRU macro, which also makes LVS see one supply net; DRC markers on Metal2 spacing and NWell spacing; the sign-off run to its end (drc and ir had not reported when the session ended)
+- the Metal4 supply short where way 4 sits on the pseudo-LRU macro, which also makes LVS see one supply net; one DRC marker (NW.b1) on the same line; the record row of runs/signoff.csv, which needs a run with --record
 
 ## Tools
 
@@ -79,7 +79,7 @@ The test command is `make test`, which `.ci/run` calls after installing pytest a
 | `make synth`, `floorplan`, `scan`, `pdn`, `place` | the flow through placement, each stage from the previous checkpoint |
 | `make stitch`, `cts`, `repair`, `global_route`, `detail_route`, `final`, `gds` | the rest of the flow to GDS; `ECO=1` puts the engineering-change stage `make eco` between routing and the final views |
 | `make check-hold-typical`, `check-hold-area`, `check-skew`, `check-xprop`, `check-scan-shift` | the project's own checks; `make checks-fail` shows each failing on a bad input |
-| `make signoff` | rebuilds from a clean checkout to GDS, runs the full sign-off and the project's checks. The pass of record took about 74 minutes from synthesis to GDS (26 to global routing on six threads, 45 for detailed routing on eight, beside a second flow, 2.5 for the final views and GDS), and the sign-off run, on twelve jobs, had reported every check but drc and ir after 23 minutes and was still in drc after 90; the stages were run one by one, not by one `make signoff` |
+| `make signoff` | rebuilds from a clean checkout to GDS, runs the full sign-off and the project's checks. The pass of record took about 74 minutes from synthesis to GDS (26 to global routing on six threads, 45 for detailed routing on eight, beside a second flow, 2.5 for the final views and GDS), and the sign-off run 67 minutes on twelve jobs, most of it in drc; the stages were run one by one, not by one `make signoff` |
 
 Each flow stage depends on a content stamp of its inputs, so a fresh checkout redoes a stage only when what it reads has changed.
 

@@ -5,9 +5,9 @@ FLOW_DIR ?= build/flow
 RTL_FILES ?= rtl/sf_pkg.sv $(filter-out rtl/sf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-# ECO=0, the default, takes the final views from the routed database, ECO=1
-# from the engineering-change stage (flow/eco.tcl)
-ECO ?= 0
+# ECO=1, the default, takes the final views from the engineering-change stage
+# (flow/eco.tcl) after extraction; ECO=0 from the routed database
+ECO ?= 1
 FINAL_FROM := $(if $(filter 1,$(ECO)),eco,routed)
 export DESIGN TRACKER_ENTRIES THREADS FLOW_DIR RTL_FILES PLATFORM_DIR SRAM_DIR FINAL_FROM
 

@@ -255,6 +255,47 @@ at fsb0_snp_addr[10]); check-skew FAIL (core_clk 1.522 ns with the SRAM
 pins, 1.300 ns without, insertion 3.006 ns at the slow corner: the change
 stage does not touch the clock tree, and the late gate stays late).
 
-The trial is not the pass of record: drc, lvs, routing and the other checks
-were not run on it.
+Whole sign-off run on the trial
+-------------------------------
 
+In the next session the whole sign-off ran on the trial's final database,
+netlist and GDS (``signoff run signoff/khovsgol_sf.toml -j 8 --out
+build/signoff/full --record``, 63 minutes, most of it in drc), with the
+constraints and pending list of commit 57e1187. runs/signoff_second_pass_eco.txt
+holds its output, each line cut at 300 characters; --record wrote
+runs/signoff.csv. It ended::
+
+    SIGNOFF OPEN khovsgol_sf (not signed off): 26 passed; open: antenna,
+    slack, electrical; not applicable: frozen, rebuilt, levels, faults,
+    record
+
+* slack: setup -0.678 ns at the slow corner in func (96 of 12,891
+  endpoints; the worst, g_queue[1].u_defer.g_slot[0].offset[0] to
+  fsb1_dfr_agent[1], runs through three hold delay cells of 0.75 to 0.78 ns
+  each); hold -0.011 ns at fast in func (one endpoint), -0.343 ns at typical
+  and -0.147 ns at fast in shift (slice_id into the fsb0 registers, four
+  endpoints); typical hold in func is met.
+* electrical: the same 3 slew, 4 capacitance and 1 fanout misses as the
+  partial run.
+* antenna: plru_read_word[3], ratio 449.43.
+* routing, drc, lvs, ir, clocks and the other checks pass.
+
+Figures of the run: setup_slack_ns -0.678, hold_slack_ns -0.343,
+cell_area_um2 8.7944e+05, wire_length_um 4.496e+06, power_mw 75.259.
+
+The project's checks on the trial, run on its final database and netlist
+with the constraints of commit 57e1187:
+
+* check-hold-typical: FAIL, -0.022 ns in func at
+  g_skid[0].u_skid.entries[64], -0.383 ns in shift at fsb0_snp_addr[10].
+* check-hold-area: PASS, 1,211 cells named by hold repair, 19,802.4 of
+  877,679.7 um2 (2.26%); 962 of the 967 cells the stages listed are there
+  (1.79%).
+* check-skew: FAIL, core_clk 1.522 ns with the SRAM pins (1.300 without),
+  insertion 3.006 ns at the slow corner; the late gate stays late.
+* check-scan-shift: PASS, eight chains of 742 or 743 flops, no wrong bit.
+* check-xprop: PASS, 847 samples, no unknown control output (synthesized
+  netlist, unchanged).
+
+The trial is therefore the pass of record from this run on, and ``ECO=1``
+is the Makefile's default.

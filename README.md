@@ -4,7 +4,7 @@ khovsgol-sf is one slice of the inclusive snoop filter of a dual-bus server chip
 
 ![Placed block](runs/placed.png)
 
-The block is not signed off. The pass of record is the second full pass (runs/second_full_pass.rst): the frozen RTL from synthesis to GDS and through the whole sign-off run in both modes (SIGNOFF FAIL). Its misses are listed in signoff/pending with their figures. The first full pass (runs/full_pass.rst) stays on record for comparison.
+The block is not signed off. The pass of record is the second full pass with its engineering-change stage (runs/second_full_pass.rst): the frozen RTL from synthesis to GDS, the change stage on the extracted routed database, and the whole sign-off run in both modes (SIGNOFF OPEN: 26 checks pass, antenna, slack and electrical open). Its misses are listed in signoff/pending with their figures. The second pass's views from the routed database and the first full pass (runs/full_pass.rst) stay on record for comparison.
 
 RTL freeze: the RTL is frozen at commit e2b3956, whose rtl/ is unchanged in every later commit. Coverage is 99.7% of lines and 98.5% of branches (signoff coverage check at commit 828e1f4, same RTL), against 90%, and runs in CI. A later RTL change needs a reason from a report, a review or a failing test.
 
@@ -20,16 +20,16 @@ RTL freeze: the RTL is frozen at commit e2b3956, whose rtl/ is unchanged in ever
 | outline | 3:2 at 56% starting utilization | core 2251.68 x 1500.66 um at 56.0%, die 2261.28 x 1508.22 um; 599,135 um2 of cells and 1,293,683 um2 of macros | `make floorplan`, commit 828e1f4 and the full pass of record |
 | placed setup, slow corner with OCV | WNS no worse than -0.42 ns | -0.067 ns (loads scaled by 1.12 as sign-off scales them); 0.000 ns in the first full pass | second full pass (`make place` stage); runs/placement_repair.rst for the first |
 | global route setup, slow corner | reach routing near timing | -2.296 ns after repair and a second global routing (-4.030 ns before) | second full pass (runs/second_full_pass.rst) |
-| routed setup, slow corner | 8.47 ns met | signoff: -1.100 ns (408 endpoints) and -2.114 ns at two outputs (fsb1_dfr_did); flow extraction with sign-off's scale: -2.123 ns | full sign-off run of the second pass |
-| hold, three corners, both modes | met | signoff: -0.043 ns at typical in func (12 endpoints), -0.332 ns at typical in shift (slice_id to fsb0_snp_addr), -0.210 ns at fast in both modes; own typical check -0.090 ns in func, -0.377 ns in shift | full sign-off run of the second pass; `make check-hold-typical` |
-| hold buffers | under 8% of standard-cell area | 1.88% (999 delay and hold cells, 16,350 um2) | second full pass; `make check-hold-area` |
-| clock skew and insertion | under 0.6 ns, at most 2.7 ns | core_clk 1.677 ns with the SRAM pins (1.460 without), insertion 3.169 ns at the slow corner: 33 registers behind one clock gate (g_queue[0].u_snoop.g_slot[0]) arrive 1.2 ns after the rest, which lie within 1.72 to 2.02 ns (1st to 99th percentile); bus trees 1.01 and 1.06 ns shorter; first full pass 0.530 ns and 2.004 ns | second full pass; `make check-skew` |
-| scan shift through every chain | 8 chains shift a pattern | 8 chains of 742 or 743 flops, no wrong bit, with the bus and core clocks offset either way | second full pass; `make check-scan-shift` |
+| routed setup, slow corner | 8.47 ns met | signoff: -0.678 ns (96 endpoints); flow extraction with sign-off's scale: -0.878 ns; before the change stage -1.100 ns in signoff | full sign-off run of the second pass with the change stage |
+| hold, three corners, both modes | met | signoff: met at typical in func, -0.011 ns at fast in func (1 endpoint), -0.343 ns at typical and -0.147 ns at fast in shift (slice_id to the fsb0 registers, 4 endpoints); own typical check -0.022 ns in func, -0.383 ns in shift | full sign-off run of the second pass with the change stage; `make check-hold-typical` |
+| hold buffers | under 8% of standard-cell area | 2.26% (1,211 delay and hold cells, 19,802 um2) | second full pass with the change stage; `make check-hold-area` |
+| clock skew and insertion | under 0.6 ns, at most 2.7 ns | core_clk 1.522 ns with the SRAM pins (1.300 without), insertion 3.006 ns at the slow corner: the registers behind one clock gate (g_queue[0].u_snoop.g_slot[0]) arrive about 1.2 ns after the rest; bus trees 1.01 and 1.06 ns shorter; first full pass 0.530 ns and 2.004 ns | second full pass with the change stage; `make check-skew` |
+| scan shift through every chain | 8 chains shift a pattern | 8 chains of 742 or 743 flops, no wrong bit, with the bus and core clocks offset either way | second full pass with the change stage; `make check-scan-shift` |
 | no unknown control output after reset | none | none in 847 samples | `make check-xprop` on the frozen RTL |
-| antenna | no net over the ratio | 1 net (plru_read_word[3], ratio 449.66 against 200, on Metal2); first full pass 38 | full sign-off run of the second pass |
-| static IR drop | at most 3% on each rail | 0.13% on VDD (1.55 mV), 0.13% on VSS (1.51 mV); the ir check passes | full sign-off run of the second pass |
-| DRC and LVS | clean, with no waiver | both pass (the SRAMs are black boxes); density not checked by the run | full sign-off run of the second pass |
-| sign-off | SIGNOFF PASS in both modes | SIGNOFF FAIL: 23 checks pass; slack, antenna and electrical open; routing, drc, lvs and record failed only on pending rows that no longer apply, which are removed | full sign-off run of the second pass (runs/signoff_second_pass.txt) |
+| antenna | no net over the ratio | 1 net (plru_read_word[3], ratio 449.43 against 200, on Metal2); first full pass 38 | full sign-off run of the second pass with the change stage |
+| static IR drop | at most 3% on each rail | the ir check passes; 0.13% on VDD and VSS in the second pass's run from the routed database | full sign-off runs of the second pass |
+| DRC and LVS | clean, with no waiver | both pass (the SRAMs are black boxes); density not checked by the run | full sign-off run of the second pass with the change stage |
+| sign-off | SIGNOFF PASS in both modes | SIGNOFF OPEN: 26 checks pass; slack, antenna and electrical open (each on signoff/pending) | full sign-off run of the second pass with the change stage (runs/signoff_second_pass_eco.txt); SIGNOFF FAIL with 23 passing from the routed database (runs/signoff_second_pass.txt) |
 
 Every figure in this table names the run that made it. runs/runs.csv has one row a run and runs/*.rst a record of each run that decided something.
 
@@ -43,15 +43,15 @@ Closed:
 - the constraints for func and shift, and the flow through placement at the real clock, with setup met after placement
 - the full pass from synthesis to GDS on the frozen RTL, with the core_clk tree split at the spine and balanced, and the whole sign-off run in both modes (runs/full_pass.rst)
 - the second full pass (runs/second_full_pass.rst): the stages after the tree time the three corners in one mode with sign-off's capacitance scale, which mended the hold misses at typical that the per-corner scenes hid; the spine's halves stand 2 um apart, which removed the Metal4 supply short, the LVS merge of VDD and VSS and the NW.b1 marker of the first pass; antennas are repaired after routing (38 nets to 1); the repair at global routing is followed by a second global routing (setup -2.30 ns there, against -7.04 ns after an incremental one)
+- the engineering-change stage (`ECO=1`, now the default): with the antenna repair moved into it, it ran through from the second pass's global routing, and its views passed the whole sign-off run but for slack, antenna and electrical (setup -1.100 to -0.678 ns, 41 to 3 slew and 13 to 4 capacitance misses, typical hold in func met; runs/second_full_pass.rst, runs/signoff_second_pass_eco.txt)
 
 Open (each in signoff/pending with its figure):
 
-- setup after routing: -1.10 ns at the slow corner in sign-off (408 endpoints), and -2.11 ns at two outputs fsb1_dfr_did, whose register drives 0.87 pF: the bus registers that placement moves to their end of the core leave long nets to logic that the placer put elsewhere
-- the slew, capacitance and fanout misses (41, 13 and 1 at the slow corner; the fsb0_clk tree's first buffer drives 16 loads)
-- hold: -0.043 ns at typical on 12 endpoints in func and -0.21 ns at fast on 71 endpoints in both modes, the worst of them behind the one late clock gate; -0.33 ns at typical in shift from slice_id into the fsb0 registers, a mode that the flow does not time
-- the core_clk skew (own check): one gated branch (g_queue[0].u_snoop.g_slot[0]) 1.2 ns late after routing
+- setup after routing: -0.678 ns at the slow corner in sign-off (96 endpoints); the worst path, from a defer queue into fsb1_dfr_agent, runs through three hold delay cells that the flow added for a fast-corner hold check 0.6 ns harder than sign-off's
+- the slew, capacitance and fanout misses (3, 4 and 1 at the slow corner: SRAM address and data pins, and the fsb0_clk tree's first buffer driving 16 loads)
+- hold: -0.011 ns at fast in func on one endpoint; -0.343 ns at typical in shift from slice_id into the fsb0 registers, a mode that the flow does not time
+- the core_clk skew (own check): one gated branch (g_queue[0].u_snoop.g_slot[0]) about 1.2 ns late after routing
 - one antenna net
-- the engineering-change stage (`ECO=1`): on this pass's routed database it stopped, once in the incremental global routing (GRT-0228) and once in its estimates (RSZ-0074, global routes that no longer reach the diodes added after routing). With the antenna repair moved into it, a trial from the same global routing ran through, and a partial sign-off run (slack, electrical, antenna, clocks) read setup -0.678 ns on 96 endpoints, typical hold met in func, 3 slew and 4 capacitance misses (runs/second_full_pass.rst, runs/signoff_eco_trial.txt); it needs a whole sign-off run before it can be the pass of record
 - `make signoff` has not been run whole from a clean checkout; the stages of each pass were run one by one
 
 ## Tools

@@ -17,3 +17,8 @@ foreach bus {fsb0 fsb1} {
     set_output_delay {*}$outside -max 10.0 $outputs
     set_output_delay {*}$outside -min 0.0 $outputs
 }
+
+# slice_id is a static strap that changes only while the core is held in
+# reset (the functional constraints say the same); the tester holds it
+# through the shift, so it needs no hold delay in this mode either
+set_false_path -hold -from [get_ports slice_id*]

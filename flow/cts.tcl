@@ -170,6 +170,64 @@ clock_tree_synthesis -clk_nets [join $roots " "] -root_buf sg13g2_buf_16 \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
     -distance_between_buffers 200 -balance_levels -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# Liberty's fanout limit of 8 binds the trees too; the sink clustering keeps
+# the leaves to it, but a root may drive more (clkbuf_0_fsb0_clk drove 16 in
+# the second full pass). Such a buffer gets a twin on the same input, and the
+# loads are split between them by position, each buffer at its loads' centre.
+proc split_clock_fanout {} {
+    global block
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] <= 8 || $driver eq ""} continue
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match sg13g2_buf* $master]} {
+            utl::warn FLW 62 "[$net getName] drives [llength $loads] loads from $master, not split"
+            continue
+        }
+        set xs [lmap iterm $loads {lindex [iterm_xy $iterm] 0}]
+        set ys [lmap iterm $loads {lindex [iterm_xy $iterm] 1}]
+        set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+            ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+        set sorted [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [iterm_xy $iterm] $axis]}]]
+        set half [expr {[llength $sorted] / 2}]
+        set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+        set input_net [[$inst findITerm A] getNet]
+        set twin_name [$inst getName]_twin
+        set twin_net [insert_driver $twin_name $master $input_net 0 0]
+        set twin [$block findInst $twin_name]
+        foreach group $groups buffer [list $inst $twin] {
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach entry $group {
+                lassign [iterm_xy [lindex $entry 0]] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            $buffer setLocation [expr {int($sum_x / [llength $group] * 1000)}] [expr {int($sum_y / [llength $group] * 1000)}]
+        }
+        foreach entry [lindex $groups 1] {
+            set iterm [lindex $entry 0]
+            $iterm disconnect
+            $iterm connect $twin_net
+        }
+        utl::info FLW 63 "[$net getName]: [llength $loads] loads split between [$inst getName] and $twin_name"
+        incr split
+    }
+    return $split
+}
+split_clock_fanout
 estimate_parasitics -placement
 
 # mean clock arrival at the registers of a clock, optionally on one side of
@@ -371,10 +429,23 @@ for {set round 0} {$round < 6} {incr round} {
             foreach tap $taps {
                 lassign $tap tap_half net driver
                 if {$tap_half ne $half || [llength [$net getITerms]] > 7 || $net eq [$input getNet]} continue
-                # the new wire is taken as 0.1 ns for each 100 um
+                # the new wire is taken as 0.1 ns for each 100 um. In the
+                # second full pass a gate moved to a net 400 um away was
+                # routed round the spine and arrived 1.2 ns late, so the
+                # tap's driver must lie within 150 um and the net, with the
+                # unit, within 300 um of half perimeter.
                 lassign [iterm_xy $driver] tap_x tap_y
                 set distance [expr {abs($tap_x - [um $x]) + abs($tap_y - [um $y])}]
-                if {$distance > 400.0} continue
+                if {$distance > 150.0} continue
+                set box_xs [list [um $x]]
+                set box_ys [list [um $y]]
+                foreach iterm [$net getITerms] {
+                    lassign [iterm_xy $iterm] pin_x pin_y
+                    lappend box_xs $pin_x
+                    lappend box_ys $pin_y
+                }
+                if {[tcl::mathfunc::max {*}$box_xs] - [tcl::mathfunc::min {*}$box_xs] +
+                    [tcl::mathfunc::max {*}$box_ys] - [tcl::mathfunc::min {*}$box_ys] > 300.0} continue
                 set tap_arrival [expr {[pin_arrival [pin_of $driver] max] + $distance / 1000.0}]
                 if {$tap_arrival > $wanted} continue
                 set cost [expr {$wanted - $tap_arrival + $distance / 1000.0}]
@@ -449,6 +520,15 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 check_placement
+
+# no clock buffer may drive more than the library's fanout limit
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set count [expr {[llength [$net getITerms]] - 1}]
+    if {$count > 8} {
+        utl::warn FLW 64 "clock net [$net getName] drives $count loads"
+    }
+}
 
 estimate_parasitics -placement
 report_clock_arrivals $flow/cts_clocks.txt

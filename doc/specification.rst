@@ -465,7 +465,16 @@ at the typical corner and 0.55 ns at the fast corner.
 
 The bus registers can be clocked either side of the core registers at every
 corner, so hold is repaired in both directions (core to bus and bus to core) at
-all three corners.
+all three corners. The flow times all three corners in one session with one
+set of constraints, the union of the ranges; at the fast corner that makes
+hold from core to bus 0.6 ns harder than the corner's own range, and delay
+cells added for it cost setup at the slow corner. Hold repair therefore runs
+in two steps, neither harder than the corner's own range: first with the fast
+corner's bus clocks moved 0.6 ns earlier (an assigned delay on the clock
+port's net at that corner alone), then with them back and the hold
+uncertainty from core_clk into the bus clocks lowered to the fast corner's
+latest arrival. The setup uncertainty from core_clk into the bus clocks is
+set so that the slow corner's earliest arrival, 0.5 ns, is timed.
 
 The trees are built as follows.
 
@@ -478,15 +487,22 @@ The trees are built as follows.
   behind a clock gate arrive later than those beside it, the more so the more
   the gate drives. Each leaf buffer and each clock gate is then a unit: an
   early unit gets buffers ahead of its input and a late one is moved once to
-  an earlier, nearby net of its half, until every unit's registers meet the
-  mean of all core_clk registers. The SRAM pins are units too, with their
-  mean 0.25 ns ahead.
+  an earlier, nearby net of its half (its driver within 150 um, the net with
+  the unit within 300 um of half perimeter, so that no such move is routed
+  round the spine), until every unit's registers meet the mean of all
+  core_clk registers. The SRAM pins are units too, with their mean 0.25 ns
+  ahead.
+* A tree buffer that drives more than eight loads, the library's fanout limit,
+  gets a twin on the same input, and its loads are split between the two by
+  position.
 * The bus trees get buffers at their root until they are 1 ns shorter than
   the core_clk tree. The cfg_clk tree gets them until it is as long as the
   core_clk tree, because in scan shift one test clock drives cfg_clk and
   core_clk.
 * The bus-clock registers are kept at their bus's end of the core, so that
-  each bus tree stays short.
+  each bus tree stays short. Those that global placement puts beyond the
+  spine's end are moved back and held there while the placement runs again
+  from where it stands, so that their logic follows them.
 * Clock wires run on Metal4 and Metal5, the layers whose resistance the tree
   estimate assumes.
 

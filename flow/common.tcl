@@ -45,6 +45,96 @@ proc read_constraints {} {
         utl::error FLW 1 "constraints/func.sdc: $line"
     }
     unset_case_analysis [get_ports scan_en]
+    set_bus_setup_uncertainty
+}
+
+# The bus clocks' offsets from core_clk for one of the roles of
+# constraints/bus_offset.sdc (flow, slow, typical, fast): earliest and latest.
+proc bus_offsets {role} {
+    set saved [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : ""}]
+    set ::env(SIGNOFF_ROLE) $role
+    source constraints/bus_offset.sdc
+    if {$saved eq ""} {
+        unset ::env(SIGNOFF_ROLE)
+    } else {
+        set ::env(SIGNOFF_ROLE) $saved
+    }
+    return $bus_offset
+}
+
+# The flow's constraints take the earliest and the latest bus-clock arrival of
+# any corner (0.3 to 1.5 ns). Setup binds at the slow corner, whose earliest
+# arrival is 0.5 ns, so the setup uncertainty from core_clk into the bus
+# clocks is set to time that corner as sign-off does (0.2 ns less than the
+# flow's range would give); from the bus clocks into core_clk the latest
+# arrival, 1.5 ns, is the same in both.
+proc set_bus_setup_uncertainty {} {
+    lassign [bus_offsets flow] early late
+    lassign [bus_offsets slow] slow_early slow_late
+    set mean [expr {($early + $late) / 2.0}]
+    foreach bus {fsb0_clk fsb1_clk} {
+        set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks $bus] -setup \
+            [expr {0.25 + $mean - $slow_early}]
+        set_clock_uncertainty -from [get_clocks $bus] -to [get_clocks core_clk] -setup \
+            [expr {0.25 + $slow_late - $mean}]
+    }
+}
+
+# The fast corner's bus clocks arrive 0.3 to 0.9 ns after core_clk, the
+# typical corner's 0.3 to 1.5 ns. With one set of offsets for all corners,
+# hold from core_clk into the bus clocks is 0.6 ns harder at the fast corner
+# than sign-off's, and hold repair added delay cells there that the slow
+# corner's setup then paid for. Hold is therefore repaired in two steps, each
+# with no check harder than sign-off's:
+#  1. the fast corner's bus clocks are moved earlier by the difference of the
+#     latest arrivals (an assigned delay on the clock port's net at that
+#     corner only): slow and typical as the constraints have them, the fast
+#     corner right from core_clk into the bus clocks and easier the other way;
+#  2. the move is taken back and the hold uncertainty from core_clk into the
+#     bus clocks lowered so that their latest arrival is the fast corner's:
+#     right at the fast corner in both directions, easier from core_clk into
+#     the bus clocks at the others, which the first step repaired.
+# Paths within one bus clock see the move at both ends. Arguments go to
+# repair_timing.
+proc shift_fast_bus_clocks {delay} {
+    set block [ord::get_db_block]
+    foreach clock {fsb0_clk fsb1_clk} {
+        set loads {}
+        foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+        if {![llength $loads]} {
+            utl::error FLW 8 "$clock drives no input pin"
+        }
+        foreach min_max {-min -max} {
+            set_assigned_delay -net -scene fast $min_max -from [get_ports $clock] -to $loads $delay
+        }
+    }
+}
+
+proc repair_hold_by_corner {args} {
+    lassign [bus_offsets flow] early late
+    lassign [bus_offsets fast] fast_early fast_late
+    set mean [expr {($early + $late) / 2.0}]
+    set range [expr {($late - $early) / 2.0}]
+    if {abs($fast_early - $early) > 1e-6} {
+        utl::error FLW 9 "the fast corner's earliest bus-clock arrival differs from the flow's"
+    }
+    shift_fast_bus_clocks [expr {$fast_late - $late}]
+    utl::info FLW 10 [format "hold repair, step 1: fast corner's bus clocks moved by %.2f ns" [expr {$fast_late - $late}]]
+    repair_timing -hold {*}$args
+    shift_fast_bus_clocks 0.0
+    foreach bus {fsb0_clk fsb1_clk} {
+        set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks $bus] -hold [expr {0.05 + $fast_late - $mean}]
+    }
+    utl::info FLW 11 [format "hold repair, step 2: hold uncertainty from core_clk into the bus clocks %.2f ns" \
+        [expr {0.05 + $fast_late - $mean}]]
+    repair_timing -hold {*}$args
+    foreach bus {fsb0_clk fsb1_clk} {
+        set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks $bus] -hold [expr {0.05 + $range}]
+    }
 }
 
 # Liberty allows 2.5 ns of slew at the slow corner, which lets repair leave
@@ -197,4 +287,130 @@ proc clear_guide_congestion {} {
         incr count
     }
     return $count
+}
+
+# The bus-clock registers belong at their bus's end of the core, beside the
+# ports and clear of the spine, so that each bus-clock tree stays short. The
+# placer pulls a queue's reply registers towards the queue, so any that lie
+# beyond the spine's end are moved back along their row to the end. Returns
+# the registers moved.
+proc bus_registers_to_ends {clock} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set spine_left [$core xMax]
+    set spine_right [$core xMin]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$box yMin] > [$core yMin] + 1000 && [$box yMax] < [$core yMax] - 1000} {
+            set spine_left [expr {min($spine_left, [$box xMin])}]
+            set spine_right [expr {max($spine_right, [$box xMax])}]
+        }
+    }
+    set inset [ord::microns_to_dbu 30.0]
+    set moved {}
+    foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![[$inst getMaster] isCore]} continue
+        lassign [$inst getLocation] x y
+        if {$clock eq "fsb0_clk" && $x > $spine_left - $inset} {
+            $inst setLocation [expr {$spine_left - $inset}] $y
+            lappend moved $inst
+        } elseif {$clock eq "fsb1_clk" && $x < $spine_right + $inset} {
+            $inst setLocation [expr {$spine_right + $inset}] $y
+            lappend moved $inst
+        }
+    }
+    return $moved
+}
+
+# Setup repair can string rebuffer cells one behind another on a side path,
+# each isolating the next load, until that path is the worst (16 sg13g2_buf_1
+# in a row in one placement, 1.7 ns). Chains of three or more such buffers,
+# each the only load of the one before, are removed; the callers then repair
+# again without buffering. Returns the number removed.
+proc remove_buffer_chains {} {
+    set block [ord::get_db_block]
+    set next {}
+    set has_prev {}
+    foreach inst [$block getInsts] {
+        if {![string match rebuffer* [$inst getName]] || ![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
+        set out [[$inst findITerm X] getNet]
+        if {$out eq "NULL" || [llength [$out getBTerms]]} continue
+        set loads {}
+        foreach iterm [$out getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [$iterm getInst]
+            }
+        }
+        if {[llength $loads] != 1} continue
+        set load [lindex $loads 0]
+        if {[string match rebuffer* [$load getName]] && [string match sg13g2_buf* [[$load getMaster] getName]]} {
+            dict set next [$inst getName] [$load getName]
+            dict set has_prev [$load getName] 1
+        }
+    }
+    set names {}
+    set chains 0
+    dict for {first second} $next {
+        if {[dict exists $has_prev $first]} continue
+        set chain [list $first]
+        set name $first
+        while {[dict exists $next $name]} {
+            set name [dict get $next $name]
+            lappend chain $name
+        }
+        if {[llength $chain] >= 3} {
+            lappend names {*}$chain
+            incr chains
+        }
+    }
+    if {![llength $names]} {
+        return 0
+    }
+    set before [llength [$block getInsts]]
+    # remove_buffers with no argument strips every buffer: the list is not empty here
+    remove_buffers {*}$names
+    set removed [expr {$before - [llength [$block getInsts]]}]
+    if {$removed != [llength $names]} {
+        utl::error FLW 65 "remove_buffers took $removed cells for [llength $names] named"
+    }
+    utl::info FLW 66 "$removed rebuffer cells removed from $chains chains"
+    return $removed
+}
+
+# Worst hold slack with each corner's own bus-clock offsets, as sign-off
+# times them: the first step's setting of repair_hold_by_corner is right
+# everywhere but from the bus clocks into core_clk at the fast corner, where
+# it is easier; the second step's setting is right there. The worst of the two
+# readings is the figure. Returns {wns slow typical fast}.
+proc hold_wns_by_corner {} {
+    lassign [bus_offsets flow] early late
+    lassign [bus_offsets fast] fast_early fast_late
+    set mean [expr {($early + $late) / 2.0}]
+    set range [expr {($late - $early) / 2.0}]
+    shift_fast_bus_clocks [expr {$fast_late - $late}]
+    set by_corner {}
+    foreach corner {slow typical fast} {
+        set paths [find_timing_paths -path_delay min -scenes $corner -sort_by_slack -group_path_count 1]
+        set worst inf
+        foreach path $paths {
+            set worst [expr {min($worst, [get_property $path slack])}]
+        }
+        dict set by_corner $corner $worst
+    }
+    shift_fast_bus_clocks 0.0
+    set paths [find_timing_paths -path_delay min -scenes fast -from [get_clocks {fsb0_clk fsb1_clk}] \
+        -to [get_clocks core_clk] -sort_by_slack -group_path_count 1]
+    foreach path $paths {
+        dict set by_corner fast [expr {min([dict get $by_corner fast], [get_property $path slack])}]
+    }
+    set wns [tcl::mathfunc::min {*}[dict values $by_corner]]
+    return [list $wns {*}[dict values $by_corner]]
+}
+
+proc report_hold_by_corner {} {
+    lassign [hold_wns_by_corner] wns slow typical fast
+    puts [format "hold wns with each corner's bus offsets %.3f (slow %.3f, typical %.3f, fast %.3f)" \
+        $wns $slow $typical $fast]
 }

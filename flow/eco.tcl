@@ -23,6 +23,7 @@ proc report_eco {label} {
     report_tns -max -digits 3
     report_wns -min -digits 3
     report_tns -min -digits 3
+    report_hold_by_corner
     report_check_types -max_slew -max_capacitance -violators -format end
     utl::redirectFileEnd
 }
@@ -43,7 +44,7 @@ file delete $flow/eco_timing.txt
 report_eco "extracted, before the change"
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 1000
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 8
+repair_hold_by_corner -hold_margin 0.03 -max_buffer_percent 8
 report_eco "repaired, on the extracted parasitics of the unchanged nets"
 
 # the cells that were there keep their place; new and resized ones are placed
@@ -109,6 +110,82 @@ for {set round 1} {$round <= 3} {incr round} {
     check_placement
     detailed_route -output_drc $flow/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 }
+
+# A pin that the diodes leave over the ratio gets a buffer of larger gate
+# area beside it (sg13g2_buf_8, 0.73 um2 against 0.23 um2 at a flop's scan
+# input), so that the long wire ends on the buffer's input; the two nets are
+# routed again. In the second full pass one net stayed at a ratio of 449
+# through every round of diodes.
+proc antenna_pins {report} {
+    set found {}
+    set pin ""
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} continue
+        if {[string match *VIOLATED* $line] && $pin ne ""} {
+            dict set found $pin 1
+        }
+    }
+    close $file
+    return [dict keys $found]
+}
+if {[check_antennas -report_file $flow/eco_antenna_left.rpt]} {
+    set pins [antenna_pins $flow/eco_antenna_left.rpt]
+    if {![llength $pins]} {
+        utl::error FLW 73 "$flow/eco_antenna_left.rpt: no pin over the ratio found in the report"
+    }
+    remove_fillers
+    global_route -start_incremental
+    set count 0
+    set touched {}
+    foreach name $pins {
+        set slash [string last / $name]
+        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            utl::error FLW 74 "antenna report names $name, which is not in the design"
+        }
+        set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        set net [$iterm getNet]
+        lassign [$iterm getAvgXY] found x y
+        set x [ord::dbu_to_microns $x]
+        set y [ord::dbu_to_microns $y]
+        set buffer antenna_buffer_$count
+        # insert_buffer appends a number to the names given
+        set added [insert_buffer -buffer_cell sg13g2_buf_8 \
+            -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+            -location [list $x $y] -buffer_name $buffer -net_name ${buffer}_net]
+        if {$added eq ""} {
+            utl::error FLW 75 "no buffer $buffer after insert_buffer"
+        }
+        set added [sta::sta_to_db_inst $added]
+        lappend touched $net [[$added findITerm X] getNet]
+        incr count
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![string match antenna_buffer_* [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    foreach net $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    utl::info FLW 72 "$count pins over the antenna ratio get a buffer"
+    global_route -end_incremental -allow_congestion
+    utl::info FLW 71 "[clear_guide_congestion] nets with congested guides after the antenna buffers"
+    filler_placement $fill_cells
+    global_connect
+    check_placement
+    detailed_route -output_drc $flow/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
 check_placement
 check_supplies
 check_antennas -report_file $flow/eco_antenna.rpt

@@ -50,6 +50,7 @@ report_wns -max -digits 3
 report_tns -max -digits 3
 report_wns -min -digits 3
 report_tns -min -digits 3
+report_hold_by_corner
 foreach corner {slow typical fast} {
     puts "$corner"
     report_checks -path_delay min_max -scenes $corner -format slack_only -digits 3

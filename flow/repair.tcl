@@ -10,6 +10,9 @@ repair_design -slew_margin 10 -cap_margin 10
 
 # setup first, at the slow corner, then hold at all three
 repair_timing -setup -setup_margin 0.15 -repair_tns 50 -max_passes 2000
+if {[remove_buffer_chains]} {
+    repair_timing -setup -setup_margin 0.15 -repair_tns 50 -max_passes 2000 -skip_buffering
+}
 detailed_placement
 
 set before {}
@@ -17,7 +20,7 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8
+repair_hold_by_corner -hold_margin 0.05 -max_buffer_percent 8
 
 # the hold cells, listed so that their share of the area can be counted later
 set hold_cells [open $flow/hold_cells.txt w]
@@ -44,6 +47,7 @@ report_wns -max -digits 3
 report_tns -max -digits 3
 report_wns -min -digits 3
 report_tns -min -digits 3
+report_hold_by_corner
 report_design_area
 utl::redirectFileEnd
 write_checkpoint repaired

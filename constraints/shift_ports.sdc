@@ -20,5 +20,7 @@ foreach bus {fsb0 fsb1} {
 
 # slice_id is a static strap that changes only while the core is held in
 # reset (the functional constraints say the same); the tester holds it
-# through the shift, so it needs no hold delay in this mode either
+# through the shift, so it is bounded like an asynchronous input, within one
+# shift period, and needs no hold delay in this mode either
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports slice_id*]
 set_false_path -hold -from [get_ports slice_id*]

@@ -43,6 +43,59 @@ read_corner_spef $flow/routed.spef
 file delete $flow/eco_timing.txt
 report_eco "extracted, before the change"
 repair_design -slew_margin 10 -cap_margin 10
+
+# SRAM pins that repair leaves over their limits (0.38 to 0.6 ns of slew,
+# 64 fF of load): on extracted nets it can size a driver but not split a
+# wire. An SRAM input over its slew limit gets a buffer beside it, an SRAM
+# output over its load or slew a buffer beside it that takes all its loads.
+# The second pass's sign-off left 3 slew and 4 load misses, all at SRAM pins.
+proc sram_pin_violations {} {
+    global block
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {![string match RM_* [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+            dict set pins [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName] $iterm
+        }
+    }
+    utl::redirectStringBegin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [utl::redirectStringEnd]
+    set found {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] && [dict exists $pins $name]} {
+            dict set found $name [dict get $pins $name]
+        }
+    }
+    return $found
+}
+# up to three rounds, since a buffer and the repair after it can move a
+# neighbouring pin over its limit
+set count 0
+for {set round 0} {$round < 3} {incr round} {
+    set violations [sram_pin_violations]
+    if {![dict size $violations]} break
+    dict for {name iterm} $violations {
+        lassign [$iterm getAvgXY] found x y
+        set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+            insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -location $location \
+                -buffer_name sram_pin_buffer_$count -net_name sram_pin_buffer_${count}_net
+        } else {
+            insert_buffer -buffer_cell sg13g2_buf_4 \
+                -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] -location $location \
+                -buffer_name sram_pin_buffer_$count -net_name sram_pin_buffer_${count}_net
+        }
+        utl::info FLW 76 "$name over its limit: buffer beside it"
+        incr count
+    }
+    repair_design -slew_margin 10 -cap_margin 10
+}
+set left [dict size [sram_pin_violations]]
+utl::info FLW 77 "$count SRAM pins buffered, $left still over their limits"
+
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 1000
 repair_hold_by_corner -hold_margin 0.03 -max_buffer_percent 8
 report_eco "repaired, on the extracted parasitics of the unchanged nets"

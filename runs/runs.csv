@@ -25,3 +25,8 @@ global_route_slot60,e2b3956,global_route,32,41337,32567,2251.68 x 1500.66,-10.59
 global_route_second,e2b3956,global_route,32,41337,32567,2251.68 x 1500.66,-2.296,-163.719,-0.397,0,,2162855,second_full_pass.rst
 final_second_routed,e2b3956,final,32,41337,32567,2251.68 x 1500.66,-2.123,-105.145,-0.402,0,0,2163209,second_full_pass.rst
 eco_trial,e2b3956,final,32,41337,32567,2251.68 x 1500.66,-0.878,-29.520,-0.363,0,0,2173120,second_full_pass.rst
+placed_held_incremental,e2b3956,place_detail,32,41337,32567,2251.68 x 1500.66,-0.624,-8.519,-0.541,,,2054056,third_full_pass.rst
+placed_third,e2b3956,place_detail,32,41337,32567,2251.68 x 1500.66,-0.044,-0.044,-0.499,,,2055947,third_full_pass.rst
+repaired_third,e2b3956,repair,32,41337,32567,2251.68 x 1500.66,-0.075,-0.088,0.020,,,2145204,third_full_pass.rst
+global_route_third,e2b3956,global_route,32,41337,32567,2251.68 x 1500.66,-0.765,-16.749,-0.095,0,,2156308,third_full_pass.rst
+final_third,e2b3956,final,32,41337,32567,2251.68 x 1500.66,-0.372,-1.415,0.024,0,0,2162152,third_full_pass.rst

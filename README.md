@@ -4,7 +4,7 @@ khovsgol-sf is one slice of the inclusive snoop filter of a dual-bus server chip
 
 ![Placed block](runs/placed.png)
 
-The block is not signed off. The pass of record is the second full pass with its engineering-change stage (runs/second_full_pass.rst): the frozen RTL from synthesis to GDS, the change stage on the extracted routed database, and the whole sign-off run in both modes (SIGNOFF OPEN: 26 checks pass, antenna, slack and electrical open). Its misses are listed in signoff/pending with their figures. The second pass's views from the routed database and the first full pass (runs/full_pass.rst) stay on record for comparison.
+The block is not signed off. The pass of record is the third full pass (runs/third_full_pass.rst): the frozen RTL from synthesis to GDS with the engineering-change stage, and the whole sign-off run in both modes, in which setup at the slow corner is the one open item (-0.373 ns on 12 endpoints). Its misses are listed in signoff/pending with their figures. The second full pass (runs/second_full_pass.rst) and the first (runs/full_pass.rst) stay on record for comparison.
 
 RTL freeze: the RTL is frozen at commit e2b3956, whose rtl/ is unchanged in every later commit. Coverage is 99.7% of lines and 98.5% of branches (signoff coverage check at commit 828e1f4, same RTL), against 90%, and runs in CI. A later RTL change needs a reason from a report, a review or a failing test.
 
@@ -18,18 +18,18 @@ RTL freeze: the RTL is frozen at commit e2b3956, whose rtl/ is unchanged in ever
 | mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | signoff mutants check, commit 828e1f4 |
 | cells | about 31,000, at most 62,000 | 32,567 without the buffers of abc, 41,337 in all (TRACKER_ENTRIES 32) | `make synth`, commit 828e1f4 (runs/tracker_entries.rst) |
 | outline | 3:2 at 56% starting utilization | core 2251.68 x 1500.66 um at 56.0%, die 2261.28 x 1508.22 um; 599,135 um2 of cells and 1,293,683 um2 of macros | `make floorplan`, commit 828e1f4 and the full pass of record |
-| placed setup, slow corner with OCV | WNS no worse than -0.42 ns | -0.067 ns (loads scaled by 1.12 as sign-off scales them); 0.000 ns in the first full pass | second full pass (`make place` stage); runs/placement_repair.rst for the first |
-| global route setup, slow corner | reach routing near timing | -2.296 ns after repair and a second global routing (-4.030 ns before) | second full pass (runs/second_full_pass.rst) |
-| routed setup, slow corner | 8.47 ns met | signoff: -0.678 ns (96 endpoints); flow extraction with sign-off's scale: -0.878 ns; before the change stage -1.100 ns in signoff | full sign-off run of the second pass with the change stage |
-| hold, three corners, both modes | met | signoff: met at typical in func, -0.011 ns at fast in func (1 endpoint), -0.343 ns at typical and -0.147 ns at fast in shift (slice_id to the fsb0 registers, 4 endpoints); own typical check -0.022 ns in func, -0.383 ns in shift | full sign-off run of the second pass with the change stage; `make check-hold-typical` |
-| hold buffers | under 8% of standard-cell area | 2.26% (1,211 delay and hold cells, 19,802 um2) | second full pass with the change stage; `make check-hold-area` |
-| clock skew and insertion | under 0.6 ns, at most 2.7 ns | core_clk 1.522 ns with the SRAM pins (1.300 without), insertion 3.006 ns at the slow corner: the registers behind one clock gate (g_queue[0].u_snoop.g_slot[0]) arrive about 1.2 ns after the rest; bus trees 1.01 and 1.06 ns shorter; first full pass 0.530 ns and 2.004 ns | second full pass with the change stage; `make check-skew` |
-| scan shift through every chain | 8 chains shift a pattern | 8 chains of 742 or 743 flops, no wrong bit, with the bus and core clocks offset either way | second full pass with the change stage; `make check-scan-shift` |
+| placed setup, slow corner with OCV | WNS no worse than -0.42 ns | -0.044 ns (loads scaled by 1.12 as sign-off scales them); -0.067 ns in the second full pass, 0.000 ns in the first | third full pass (`make place` stage); runs/placement_repair.rst for the first |
+| global route setup, slow corner | reach routing near timing | -0.765 ns after repair and a second global routing (-5.091 ns before); second pass -2.296 ns | third full pass (runs/third_full_pass.rst) |
+| routed setup, slow corner | 8.47 ns met | signoff: -0.373 ns (12 endpoints); flow extraction with sign-off's scale: -0.372 ns; second pass -0.678 ns | full sign-off run of the third pass (runs/third_full_pass.rst) |
+| hold, three corners, both modes | met | signoff: met at every corner in both modes (worst +0.032 ns); own typical check +0.006 ns in func and shift | full sign-off run of the third pass; `make check-hold-typical` |
+| hold buffers | under 8% of standard-cell area | 1.54% (818 delay and hold cells, 13,340 um2) | third full pass; `make check-hold-area` |
+| clock skew and insertion | under 0.6 ns, at most 2.7 ns | core_clk 0.654 ns with the SRAM pins (0.477 without) and insertion 2.201 ns at the slow corner, 0.454 and 0.330 ns at typical and fast; SRAM pins 0.228 ns ahead; bus trees 0.98 and 1.09 ns shorter; second pass 1.522 ns and 3.006 ns | third full pass; `make check-skew` |
+| scan shift through every chain | 8 chains shift a pattern | 8 chains of 742 or 743 flops, no wrong bit, with the bus and core clocks offset either way | third full pass; `make check-scan-shift` |
 | no unknown control output after reset | none | none in 847 samples | `make check-xprop` on the frozen RTL |
-| antenna | no net over the ratio | 1 net (plru_read_word[3], ratio 449.43 against 200, on Metal2); first full pass 38 | full sign-off run of the second pass with the change stage |
-| static IR drop | at most 3% on each rail | the ir check passes; 0.13% on VDD and VSS in the second pass's run from the routed database | full sign-off runs of the second pass |
-| DRC and LVS | clean, with no waiver | both pass (the SRAMs are black boxes); density not checked by the run | full sign-off run of the second pass with the change stage |
-| sign-off | SIGNOFF PASS in both modes | SIGNOFF OPEN: 26 checks pass; slack, antenna and electrical open (each on signoff/pending) | full sign-off run of the second pass with the change stage (runs/signoff_second_pass_eco.txt); SIGNOFF FAIL with 23 passing from the routed database (runs/signoff_second_pass.txt) |
+| antenna | no net over the ratio | none; second pass 1, first pass 38 | full sign-off run of the third pass |
+| static IR drop | at most 3% on each rail | the ir check passes; 0.13% on VDD and VSS in the second pass's run from the routed database | full sign-off runs of the third and second passes |
+| DRC and LVS | clean, with no waiver | both pass (the SRAMs are black boxes); density not checked by the run | full sign-off run of the third pass |
+| sign-off | SIGNOFF PASS in both modes | SIGNOFF FAIL: 26 checks pass; slack open (setup only); antenna and electrical failed only on their old pending rows, which are removed (with the new list both pass, `--only antenna,electrical,slack`) | full sign-off run of the third pass (runs/signoff_third_pass.txt) |
 
 Every figure in this table names the run that made it. runs/runs.csv has one row a run and runs/*.rst a record of each run that decided something.
 
@@ -44,14 +44,12 @@ Closed:
 - the full pass from synthesis to GDS on the frozen RTL, with the core_clk tree split at the spine and balanced, and the whole sign-off run in both modes (runs/full_pass.rst)
 - the second full pass (runs/second_full_pass.rst): the stages after the tree time the three corners in one mode with sign-off's capacitance scale, which mended the hold misses at typical that the per-corner scenes hid; the spine's halves stand 2 um apart, which removed the Metal4 supply short, the LVS merge of VDD and VSS and the NW.b1 marker of the first pass; antennas are repaired after routing (38 nets to 1); the repair at global routing is followed by a second global routing (setup -2.30 ns there, against -7.04 ns after an incremental one)
 - the engineering-change stage (`ECO=1`, now the default): with the antenna repair moved into it, it ran through from the second pass's global routing, and its views passed the whole sign-off run but for slack, antenna and electrical (setup -1.100 to -0.678 ns, 41 to 3 slew and 13 to 4 capacitance misses, typical hold in func met; runs/second_full_pass.rst, runs/signoff_second_pass_eco.txt)
+- the third full pass (runs/third_full_pass.rst): hold repaired against each corner's own bus-clock offsets, bus registers held before the last global placement, rebuffer chains removed, the late clock gate and the fsb0 root's fanout mended in the tree, SRAM pins and antenna pins buffered in the change stage, slice_id bounded in shift as in func. Sign-off: hold met everywhere, no antenna, slew, capacitance or fanout miss, setup -0.373 ns on 12 endpoints
 
 Open (each in signoff/pending with its figure):
 
-- setup after routing: -0.678 ns at the slow corner in sign-off (96 endpoints); the worst path, from a defer queue into fsb1_dfr_agent, runs through three hold delay cells that the flow added for a fast-corner hold check 0.6 ns harder than sign-off's
-- the slew, capacitance and fanout misses (3, 4 and 1 at the slow corner: SRAM address and data pins, and the fsb0_clk tree's first buffer driving 16 loads)
-- hold: -0.011 ns at fast in func on one endpoint; -0.343 ns at typical in shift from slice_id into the fsb0 registers, a mode that the flow does not time
-- the core_clk skew (own check): one gated branch (g_queue[0].u_snoop.g_slot[0]) about 1.2 ns late after routing
-- one antenna net
+- setup at the slow corner: -0.373 ns on 12 endpoints in sign-off; the worst path, from the input fsb1_dfr_ready, runs through three hold delay cells, the first added by the change stage and driving 155 fF; a second change round on the routed result stopped in repair (RSZ-0074, GRT-0703: the global routes do not reach the antenna diodes added after them)
+- the core_clk skew at the slow corner (own check): 0.654 ns with the SRAM pins, which lead by 0.228 ns as planned; 0.477 ns without them
 - `make signoff` has not been run whole from a clean checkout; the stages of each pass were run one by one
 
 ## Tools
@@ -83,7 +81,7 @@ The test command is `make test`, which `.ci/run` calls after installing pytest a
 | `make synth`, `floorplan`, `scan`, `pdn`, `place` | the flow through placement, each stage from the previous checkpoint |
 | `make stitch`, `cts`, `repair`, `global_route`, `detail_route`, `final`, `gds` | the rest of the flow to GDS; `ECO=1` puts extraction (flow/extract.tcl) and the engineering-change stage `make eco` between routing and the final views, and leaves the antenna repair to that stage |
 | `make check-hold-typical`, `check-hold-area`, `check-skew`, `check-xprop`, `check-scan-shift` | the project's own checks; `make checks-fail` shows each failing on a bad input |
-| `make signoff` | rebuilds from a clean checkout to GDS, runs the full sign-off and the project's checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. It has not been run whole. The second pass took 16 minutes from the floorplan to the repair after the tree and 24 for global routing with its repair (six threads, beside other runs), 61 minutes for detailed routing with three rounds of antenna repair (twelve threads), 2.5 minutes for the final views and 10 seconds for the GDS, after reusing the first pass's synthesis; its sign-off run took 62 minutes on eight jobs beside another flow, most of it in drc |
+| `make signoff` | rebuilds from a clean checkout to GDS, runs the full sign-off and the project's checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. It has not been run whole. The third pass's stages, run one by one after reusing the first pass's synthesis, took 21 minutes from the floorplan to the repair after the tree and 17 for global routing with its repair (six threads, beside other runs), 35 minutes for detailed routing, 1 for extraction, 52 for the change stage, 2.5 for the final views and 14 seconds for the GDS (twelve threads); its sign-off run took 69 minutes on eight jobs, most of it in drc, and the project's checks about 10 minutes |
 
 Each flow stage depends on a content stamp of its inputs, so a fresh checkout redoes a stage only when what it reads has changed.
 

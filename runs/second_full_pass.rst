@@ -297,5 +297,6 @@ with the constraints of commit 57e1187:
 * check-xprop: PASS, 847 samples, no unknown control output (synthesized
   netlist, unchanged).
 
-The trial is therefore the pass of record from this run on, and ``ECO=1``
-is the Makefile's default.
+The trial was therefore the pass of record from this run on, until the
+third full pass (runs/third_full_pass.rst) replaced it, and ``ECO=1`` is the
+Makefile's default.

@@ -426,35 +426,59 @@ for {set round 0} {$round < 6} {incr round} {
             set wanted [expr {$arrival - $error}]
             set best ""
             set best_cost inf
-            foreach tap $taps {
-                lassign $tap tap_half net driver
-                if {$tap_half ne $half || [llength [$net getITerms]] > 7 || $net eq [$input getNet]} continue
-                # the new wire is taken as 0.1 ns for each 100 um. In the
-                # second full pass a gate moved to a net 400 um away was
-                # routed round the spine and arrived 1.2 ns late, so the
-                # tap's driver must lie within 150 um and the net, with the
-                # unit, within 300 um of half perimeter.
-                lassign [iterm_xy $driver] tap_x tap_y
-                set distance [expr {abs($tap_x - [um $x]) + abs($tap_y - [um $y])}]
-                if {$distance > 150.0} continue
-                set box_xs [list [um $x]]
-                set box_ys [list [um $y]]
-                foreach iterm [$net getITerms] {
-                    lassign [iterm_xy $iterm] pin_x pin_y
-                    lappend box_xs $pin_x
-                    lappend box_ys $pin_y
-                }
-                if {[tcl::mathfunc::max {*}$box_xs] - [tcl::mathfunc::min {*}$box_xs] +
-                    [tcl::mathfunc::max {*}$box_ys] - [tcl::mathfunc::min {*}$box_ys] > 300.0} continue
-                set tap_arrival [expr {[pin_arrival [pin_of $driver] max] + $distance / 1000.0}]
-                if {$tap_arrival > $wanted} continue
-                set cost [expr {$wanted - $tap_arrival + $distance / 1000.0}]
-                if {$cost < $best_cost} {
-                    set best_cost $cost
-                    set best $net
+            # A clock gate or an SRAM's buffer more than 0.15 ns late that
+            # finds no such net may reach further, 400 um to the tap's driver
+            # and 500 um of half perimeter, where it and the driver lie on
+            # one side of the spine (both below it or both above it), so
+            # that no wire goes round it. In the third full pass the two wait-queue gates
+            # (g_queue[*].u_defer.u_wait_gate, 515 registers each, trees four
+            # and five deep) hung on leaves and their registers came 0.31 and
+            # 0.37 ns after the mean, the whole of the skew beyond the limit.
+            set limits {{150.0 300.0 0}}
+            if {$error > 0.15 && ([string match *lgcp* [[$inst getMaster] getName]] ||
+                                  [string match sram_clock_buffer_* [$inst getName]])} {
+                lappend limits {400.0 500.0 1}
+            }
+            foreach limit $limits {
+                lassign $limit max_distance max_perimeter same_side
+                if {$best ne ""} break
+                foreach tap $taps {
+                    lassign $tap tap_half net driver
+                    if {$tap_half ne $half || [llength [$net getITerms]] > 7 || $net eq [$input getNet]} continue
+                    # the new wire is taken as 0.1 ns for each 100 um. In the
+                    # second full pass a gate moved to a net 400 um away was
+                    # routed round the spine and arrived 1.2 ns late, so the
+                    # first search keeps the tap's driver within 150 um and
+                    # the net, with the unit, within 300 um of half perimeter.
+                    lassign [iterm_xy $driver] tap_x tap_y
+                    set distance [expr {abs($tap_x - [um $x]) + abs($tap_y - [um $y])}]
+                    if {$distance > $max_distance} continue
+                    if {$same_side && !(([um $y] < $spine_bottom && $tap_y < $spine_bottom) ||
+                                        ([um $y] > $spine_top && $tap_y > $spine_top))} continue
+                    set box_xs [list [um $x]]
+                    set box_ys [list [um $y]]
+                    foreach iterm [$net getITerms] {
+                        lassign [iterm_xy $iterm] pin_x pin_y
+                        lappend box_xs $pin_x
+                        lappend box_ys $pin_y
+                    }
+                    if {[tcl::mathfunc::max {*}$box_xs] - [tcl::mathfunc::min {*}$box_xs] +
+                        [tcl::mathfunc::max {*}$box_ys] - [tcl::mathfunc::min {*}$box_ys] > $max_perimeter} continue
+                    set tap_arrival [expr {[pin_arrival [pin_of $driver] max] + $distance / 1000.0}]
+                    if {$tap_arrival > $wanted} continue
+                    set cost [expr {$wanted - $tap_arrival + $distance / 1000.0}]
+                    if {$cost < $best_cost} {
+                        set best_cost $cost
+                        set best $net
+                        set best_distance $distance
+                    }
                 }
             }
             if {$best ne ""} {
+                if {$best_distance > 150.0} {
+                    utl::info FLW 79 [format "%s, %.3f ns late, moved to %s, %.0f um away" \
+                        [$inst getName] $error [$best getName] $best_distance]
+                }
                 $input disconnect
                 $input connect $best
                 incr late

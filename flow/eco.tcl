@@ -98,6 +98,51 @@ utl::info FLW 77 "$count SRAM pins buffered, $left still over their limits"
 
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 1000
 repair_hold_by_corner -hold_margin 0.03 -max_buffer_percent 8
+report_eco "repaired, hold cells where hold repair put them"
+
+# Hold repair puts a delay cell halfway between the driver and its loads, so
+# a cell on a long net drives half the wire: in the third full pass one
+# drove 155 fF (1.6 ns at the slow corner, where 0.65 ns was its delay
+# beside its load) and gave the worst setup path (fsb1_dfr_ready into
+# g_queue[1].u_defer.held). A new delay cell whose loads lie more than 40 um
+# from it moves to their centre, so that the driver takes the long wire;
+# slew and load are repaired and hold again, and a cell that this adds moves
+# the same way. Returns the number of cells moved.
+proc move_hold_cells_to_loads {} {
+    global block before
+    set moved 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] || ![string match hold* $name]} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {![llength $xs]} continue
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        lassign [[$inst findITerm X] getAvgXY] found out_x out_y
+        if {abs($x - $out_x) + abs($y - $out_y) <= [ord::microns_to_dbu 40.0]} continue
+        set width [[$inst getMaster] getWidth]
+        $inst setLocation [expr {$x - $width / 2}] $y
+        incr moved
+    }
+    return $moved
+}
+for {set round 1} {$round <= 2} {incr round} {
+    set moved [move_hold_cells_to_loads]
+    utl::info FLW 78 "round $round: $moved hold cells moved beside their loads"
+    if {!$moved} break
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_hold_by_corner -hold_margin 0.03 -max_buffer_percent 8
+    report_eco "round $round: hold cells beside their loads, repaired again"
+}
 report_eco "repaired, on the extracted parasitics of the unchanged nets"
 
 # the cells that were there keep their place; new and resized ones are placed

@@ -32,16 +32,28 @@ report_round "before repair"
 # -7.04 ns after, in a trial with incremental routing). The whole design is
 # therefore routed again after the repair, so that the new nets compete for
 # the routing cells with the rest.
-repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 50 -max_passes 2000
-if {[remove_buffer_chains]} {
-    repair_timing -setup -setup_margin 0.05 -repair_tns 50 -max_passes 2000 -skip_buffering
+#
+# The new routes differ from those the repair saw: in the fourth full pass a
+# rebuffered net took a route of 568 fF behind a sg13g2_buf_2 and the worst
+# path after the routing was -1.95 ns. Repair therefore runs a second round
+# on the new routes, which changes far fewer nets, and the design is routed
+# once more.
+proc repair_round {round} {
+    global flow
+    repair_design
+    repair_timing -setup -setup_margin 0.05 -repair_tns 50 -max_passes 2000
+    if {[remove_buffer_chains]} {
+        repair_timing -setup -setup_margin 0.05 -repair_tns 50 -max_passes 2000 -skip_buffering
+    }
+    repair_hold_by_corner -hold_margin 0.03 -max_buffer_percent 8
+    detailed_placement
+    global_route -congestion_iterations 100 -congestion_report_file $flow/congestion_repaired_$round.rpt -verbose
+    estimate_parasitics -global_routing
 }
-repair_hold_by_corner -hold_margin 0.03 -max_buffer_percent 8
-detailed_placement
-global_route -congestion_iterations 100 -congestion_report_file $flow/congestion_repaired.rpt -verbose
-estimate_parasitics -global_routing
+repair_round 1
 report_round "after repair"
+repair_round 2
+report_round "after the second repair"
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 \
     > $flow/grouted_repaired_paths.rpt
 

@@ -491,7 +491,11 @@ The trees are built as follows.
   the unit within 300 um of half perimeter, so that no such move is routed
   round the spine), until every unit's registers meet the mean of all
   core_clk registers. The SRAM pins are units too, with their mean 0.25 ns
-  ahead.
+  ahead. A clock gate or an SRAM's buffer more than 0.15 ns late that finds
+  no such net may take one within 400 um (500 um of half perimeter) when it
+  and the net's driver lie on the same side of the spine, both below or both
+  above it; the two wait-queue gates of the defer queues, 515 registers
+  each, hang there near the lower half's root.
 * A tree buffer that drives more than eight loads, the library's fanout limit,
   gets a twin on the same input, and its loads are split between the two by
   position.

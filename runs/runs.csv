@@ -30,3 +30,8 @@ placed_third,e2b3956,place_detail,32,41337,32567,2251.68 x 1500.66,-0.044,-0.044
 repaired_third,e2b3956,repair,32,41337,32567,2251.68 x 1500.66,-0.075,-0.088,0.020,,,2145204,third_full_pass.rst
 global_route_third,e2b3956,global_route,32,41337,32567,2251.68 x 1500.66,-0.765,-16.749,-0.095,0,,2156308,third_full_pass.rst
 final_third,e2b3956,final,32,41337,32567,2251.68 x 1500.66,-0.372,-1.415,0.024,0,0,2162152,third_full_pass.rst
+eco_hold_cells_third,e2b3956,final,32,41337,32567,2251.68 x 1500.66,-0.332,-1.006,0.023,0,0,2162172,fourth_full_pass.rst
+repaired_fourth,e2b3956,repair,32,41337,32567,2251.68 x 1500.66,0.000,0.000,0.032,,,2145253,fourth_full_pass.rst
+global_route_fourth,e2b3956,global_route,32,41337,32567,2251.68 x 1500.66,-0.426,-6.081,-0.041,0,,2159110,fourth_full_pass.rst
+final_fourth,e2b3956,final,32,41337,32567,2251.68 x 1500.66,-0.166,-1.462,0.030,0,0,2163891,fourth_full_pass.rst
+final_clean_rebuild,e2b3956,final,32,41337,32567,2251.68 x 1500.66,-0.372,-1.415,0.024,0,0,2162152,fourth_full_pass.rst

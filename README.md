@@ -4,7 +4,7 @@ khovsgol-sf is one slice of the inclusive snoop filter of a dual-bus server chip
 
 ![Placed block](runs/placed.png)
 
-The block is not signed off. The pass of record is the third full pass (runs/third_full_pass.rst): the frozen RTL from synthesis to GDS with the engineering-change stage, and the whole sign-off run in both modes, in which setup at the slow corner is the one open item (-0.373 ns on 12 endpoints). Its misses are listed in signoff/pending with their figures. The second full pass (runs/second_full_pass.rst) and the first (runs/full_pass.rst) stay on record for comparison.
+The block is not signed off. The pass of record is the fourth full pass (runs/fourth_full_pass.rst): the frozen RTL from synthesis to GDS with the engineering-change stage, and the whole sign-off run in both modes, which leaves setup at the slow corner (-0.166 ns on 25 endpoints), hold at the fast corner on one input path (-0.005 ns) and two SRAM pins just over their slew and load limits open. Its misses are listed in signoff/pending with their figures. The third (runs/third_full_pass.rst), second (runs/second_full_pass.rst) and first (runs/full_pass.rst) full passes stay on record for comparison.
 
 RTL freeze: the RTL is frozen at commit e2b3956, whose rtl/ is unchanged in every later commit. Coverage is 99.7% of lines and 98.5% of branches (signoff coverage check at commit 828e1f4, same RTL), against 90%, and runs in CI. A later RTL change needs a reason from a report, a review or a failing test.
 
@@ -19,17 +19,17 @@ RTL freeze: the RTL is frozen at commit e2b3956, whose rtl/ is unchanged in ever
 | cells | about 31,000, at most 62,000 | 32,567 without the buffers of abc, 41,337 in all (TRACKER_ENTRIES 32) | `make synth`, commit 828e1f4 (runs/tracker_entries.rst) |
 | outline | 3:2 at 56% starting utilization | core 2251.68 x 1500.66 um at 56.0%, die 2261.28 x 1508.22 um; 599,135 um2 of cells and 1,293,683 um2 of macros | `make floorplan`, commit 828e1f4 and the full pass of record |
 | placed setup, slow corner with OCV | WNS no worse than -0.42 ns | -0.044 ns (loads scaled by 1.12 as sign-off scales them); -0.067 ns in the second full pass, 0.000 ns in the first | third full pass (`make place` stage); runs/placement_repair.rst for the first |
-| global route setup, slow corner | reach routing near timing | -0.765 ns after repair and a second global routing (-5.091 ns before); second pass -2.296 ns | third full pass (runs/third_full_pass.rst) |
-| routed setup, slow corner | 8.47 ns met | signoff: -0.373 ns (12 endpoints); flow extraction with sign-off's scale: -0.372 ns; second pass -0.678 ns | full sign-off run of the third pass (runs/third_full_pass.rst) |
-| hold, three corners, both modes | met | signoff: met at every corner in both modes (worst +0.032 ns); own typical check +0.006 ns in func and shift | full sign-off run of the third pass; `make check-hold-typical` |
-| hold buffers | under 8% of standard-cell area | 1.54% (818 delay and hold cells, 13,340 um2) | third full pass; `make check-hold-area` |
-| clock skew and insertion | under 0.6 ns, at most 2.7 ns | core_clk 0.654 ns with the SRAM pins (0.477 without) and insertion 2.201 ns at the slow corner, 0.454 and 0.330 ns at typical and fast; SRAM pins 0.228 ns ahead; bus trees 0.98 and 1.09 ns shorter; second pass 1.522 ns and 3.006 ns | third full pass; `make check-skew` |
-| scan shift through every chain | 8 chains shift a pattern | 8 chains of 742 or 743 flops, no wrong bit, with the bus and core clocks offset either way | third full pass; `make check-scan-shift` |
+| global route setup, slow corner | reach routing near timing | -0.426 ns after two rounds of repair, each followed by a global routing (-3.259 ns before, -1.949 ns after the first round); third pass -0.765 ns | fourth full pass (runs/fourth_full_pass.rst) |
+| routed setup, slow corner | 8.47 ns met | signoff: -0.166 ns (25 endpoints, 1.462 ns in all); flow extraction with sign-off's scale: -0.166 ns; third pass -0.373 ns | full sign-off run of the fourth pass (runs/fourth_full_pass.rst) |
+| hold, three corners, both modes | met | signoff: met at the slow and typical corners; -0.005 ns (func) and -0.006 ns (shift) at the fast corner on one endpoint, input mem_cpl_addr[13] into u_tracker.cpl_line[10] (the flow's own view read +0.040 ns there); own typical check +0.013 ns in func, +0.007 ns in shift; third pass met everywhere (+0.032 ns) | full sign-off run of the fourth pass; `make check-hold-typical` |
+| hold buffers | under 8% of standard-cell area | 1.49% (789 delay and hold cells, 12,933 um2) | fourth full pass; `make check-hold-area` |
+| clock skew and insertion | under 0.6 ns, at most 2.7 ns | core_clk 0.445 ns with the SRAM pins (0.290 without) and insertion 2.000 ns at the slow corner, 0.283 and 0.195 ns at typical and fast; SRAM pins 0.165 ns ahead, short of the plan's 0.25 ns; bus trees 1.03 ns shorter; third pass 0.654 ns and 2.201 ns | fourth full pass; `make check-skew` |
+| scan shift through every chain | 8 chains shift a pattern | 8 chains of 742 or 743 flops, no wrong bit, with the bus and core clocks offset either way | fourth full pass; `make check-scan-shift` |
 | no unknown control output after reset | none | none in 847 samples | `make check-xprop` on the frozen RTL |
-| antenna | no net over the ratio | none; second pass 1, first pass 38 | full sign-off run of the third pass |
-| static IR drop | at most 3% on each rail | the ir check passes; 0.13% on VDD and VSS in the second pass's run from the routed database | full sign-off runs of the third and second passes |
-| DRC and LVS | clean, with no waiver | both pass (the SRAMs are black boxes); density not checked by the run | full sign-off run of the third pass |
-| sign-off | SIGNOFF PASS in both modes | SIGNOFF FAIL: 26 checks pass; slack open (setup only); antenna and electrical failed only on their old pending rows, which are removed (with the new list both pass, `--only antenna,electrical,slack`) | full sign-off run of the third pass (runs/signoff_third_pass.txt) |
+| antenna | no net over the ratio | none; second pass 1, first pass 38 | full sign-off runs of the fourth and third passes |
+| static IR drop | at most 3% on each rail | the ir check passes; 0.13% on VDD and VSS in the second pass's run from the routed database | full sign-off runs of the fourth, third and second passes |
+| DRC and LVS | clean, with no waiver | both pass (the SRAMs are black boxes); density not checked by the run | full sign-off runs of the fourth and third passes |
+| sign-off | SIGNOFF PASS in both modes | SIGNOFF FAIL: 27 checks pass; slack open; electrical failed on two SRAM pins and record on the moved figures, neither listed when the run started (electrical now stands in signoff/pending) | full sign-off run of the fourth pass (runs/signoff_fourth_pass.txt) |
 
 Every figure in this table names the run that made it. runs/runs.csv has one row a run and runs/*.rst a record of each run that decided something.
 
@@ -46,11 +46,16 @@ Closed:
 - the engineering-change stage (`ECO=1`, now the default): with the antenna repair moved into it, it ran through from the second pass's global routing, and its views passed the whole sign-off run but for slack, antenna and electrical (setup -1.100 to -0.678 ns, 41 to 3 slew and 13 to 4 capacitance misses, typical hold in func met; runs/second_full_pass.rst, runs/signoff_second_pass_eco.txt)
 - the third full pass (runs/third_full_pass.rst): hold repaired against each corner's own bus-clock offsets, bus registers held before the last global placement, rebuffer chains removed, the late clock gate and the fsb0 root's fanout mended in the tree, SRAM pins and antenna pins buffered in the change stage, slice_id bounded in shift as in func. Sign-off: hold met everywhere, no antenna, slew, capacitance or fanout miss, setup -0.373 ns on 12 endpoints
 
+- the fourth full pass (runs/fourth_full_pass.rst): the two wait-queue clock gates and one SRAM buffer reach earlier tree nets, a second repair round after global routing, the change stage's delay cells beside their loads. Sign-off: setup -0.166 ns, core_clk skew within the limit at every corner (0.445 ns at the slow corner), no antenna miss, drc, lvs, routing and ir pass
+- `make signoff` from a clean checkout (commit 7275cd2, the third pass's scripts): the flow to GDS took 3 hours 20 minutes on six threads and gave the third pass's final figures exactly (runs/fourth_full_pass.rst)
+
 Open (each in signoff/pending with its figure):
 
-- setup at the slow corner: -0.373 ns on 12 endpoints in sign-off; the worst path, from the input fsb1_dfr_ready, runs through three hold delay cells, the first added by the change stage and driving 155 fF; a second change round on the routed result stopped in repair (RSZ-0074, GRT-0703: the global routes do not reach the antenna diodes added after them)
-- the core_clk skew at the slow corner (own check): 0.654 ns with the SRAM pins, which lead by 0.228 ns as planned; 0.477 ns without them
-- `make signoff` has not been run whole from a clean checkout; the stages of each pass were run one by one
+- setup at the slow corner: -0.166 ns on 25 endpoints in sign-off (compare_line[18] into u_tracker.l2_refused; registers behind the wait gates, now clocked earlier; the enables of the wait gates)
+- hold at the fast corner: -0.005 ns (func) and -0.006 ns (shift) on one endpoint, the input mem_cpl_addr[13] into u_tracker.cpl_line[10], where the flow's own view read +0.040 ns
+- electrical at the slow corner: g_way[5] B_BIST_DIN[2] slew 0.5959 ns against 0.5952 ns, g_way[7] A_DOUT[11] load 69.17 fF against 64 fF
+- a change round on the final database: setup repair on extracted parasitics alone stops in openroad (a crash in pin swapping without a global routing, and in buffer removal without an estimate); the last misses above need sizing and buffer moves scripted by the project, not yet written
+- the SRAM clock pins lead the registers by 0.165 ns at the slow corner, short of the plan's 0.25 ns (g_way[0] and g_way[3] find no earlier net on their side of the spine)
 
 ## Tools
 
@@ -81,7 +86,7 @@ The test command is `make test`, which `.ci/run` calls after installing pytest a
 | `make synth`, `floorplan`, `scan`, `pdn`, `place` | the flow through placement, each stage from the previous checkpoint |
 | `make stitch`, `cts`, `repair`, `global_route`, `detail_route`, `final`, `gds` | the rest of the flow to GDS; `ECO=1` puts extraction (flow/extract.tcl) and the engineering-change stage `make eco` between routing and the final views, and leaves the antenna repair to that stage |
 | `make check-hold-typical`, `check-hold-area`, `check-skew`, `check-xprop`, `check-scan-shift` | the project's own checks; `make checks-fail` shows each failing on a bad input |
-| `make signoff` | rebuilds from a clean checkout to GDS, runs the full sign-off and the project's checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. It has not been run whole. The third pass's stages, run one by one after reusing the first pass's synthesis, took 21 minutes from the floorplan to the repair after the tree and 17 for global routing with its repair (six threads, beside other runs), 35 minutes for detailed routing, 1 for extraction, 52 for the change stage, 2.5 for the final views and 14 seconds for the GDS (twelve threads); its sign-off run took 69 minutes on eight jobs, most of it in drc, and the project's checks about 10 minutes |
+| `make signoff` | rebuilds from a clean checkout to GDS, runs the full sign-off and the project's checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. Run whole in a fresh clone of commit 7275cd2 (the third pass's scripts) with `THREADS=6`, beside other runs on this machine: synthesis to GDS in 3 hours 20 minutes and the whole command in 4 hours 35 minutes (sign-off about 70 minutes on six jobs, the project's checks 5); it gave the third pass's figures exactly, sign-off ended OPEN on slack and the skew check failed, as in the third pass. The fourth pass's stages, run one by one from the third pass's stitched database: the tree 5 minutes (two threads), the repair after it 7, global routing with its two repair rounds 31 (four threads), detailed routing 61, extraction 1, the change stage 33, the final views 2 and the GDS 14 seconds (eight threads, beside the clean rebuild); its sign-off run 70 minutes on eight jobs, most of it in drc, and the project's checks about 10 minutes. `make signoff` with the fourth pass's scripts has not been run whole |
 
 Each flow stage depends on a content stamp of its inputs, so a fresh checkout redoes a stage only when what it reads has changed.
 

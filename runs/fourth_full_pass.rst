@@ -127,6 +127,16 @@ cell_area_um2 8.7021e+05, wire_length_um 4.4131e+06, power_mw 74.76,
 timed_endpoints 26138, exceptions 10.
 
 
+The run was made again with this list of pending rows and ``--record``
+(``-j 14 --out build/signoff/full``, 61 minutes; output in
+runs/signoff_fourth_pass_record.txt, cut as above; runs/signoff.csv
+rewritten by it). It ended::
+
+    SIGNOFF OPEN khovsgol_sf (not signed off): 27 passed; open: slack,
+    electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+with the same figures.
+
 The project's checks on this pass's final database and netlist:
 
 * check-hold-typical: PASS, +0.013 ns in func at fsb0_dfr_did[0], +0.007

@@ -29,7 +29,7 @@ RTL freeze: the RTL is frozen at commit e2b3956, whose rtl/ is unchanged in ever
 | antenna | no net over the ratio | none; second pass 1, first pass 38 | full sign-off runs of the fourth and third passes |
 | static IR drop | at most 3% on each rail | the ir check passes; 0.13% on VDD and VSS in the second pass's run from the routed database | full sign-off runs of the fourth, third and second passes |
 | DRC and LVS | clean, with no waiver | both pass (the SRAMs are black boxes); density not checked by the run | full sign-off runs of the fourth and third passes |
-| sign-off | SIGNOFF PASS in both modes | SIGNOFF FAIL: 27 checks pass; slack open; electrical failed on two SRAM pins and record on the moved figures, neither listed when the run started (electrical now stands in signoff/pending) | full sign-off run of the fourth pass (runs/signoff_fourth_pass.txt) |
+| sign-off | SIGNOFF PASS in both modes | SIGNOFF OPEN: 27 checks pass; slack and electrical open (both in signoff/pending). The first run, with the third pass's list, failed electrical and record, which its pending rows and --record now cover | full sign-off runs of the fourth pass (runs/signoff_fourth_pass_record.txt, runs/signoff_fourth_pass.txt) |
 
 Every figure in this table names the run that made it. runs/runs.csv has one row a run and runs/*.rst a record of each run that decided something.
 

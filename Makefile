@@ -9,11 +9,12 @@ SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 # (flow/eco.tcl) after extraction; ECO=0 from the routed database
 ECO ?= 1
 FINAL_FROM := $(if $(filter 1,$(ECO)),eco,routed)
-# CLOSE=1, the default with ECO=1, adds the closing change (flow/eco_close.tcl)
-# on the engineering-change stage's extracted database; FINAL_DB names the
-# database that the final views are taken from
-CLOSE ?= 1
-FINAL_DB := $(if $(filter 1,$(ECO)),$(if $(filter 1,$(CLOSE)),closed,eco),routed)
+# CLOSE=2, the default with ECO=1, runs the closing change (flow/eco_close.tcl)
+# on the engineering-change stage's extracted database and then again on its
+# own extracted database; CLOSE=1 runs it once, CLOSE=0 not at all. FINAL_DB
+# names the database that the final views are taken from
+CLOSE ?= 2
+FINAL_DB := $(if $(filter 1,$(ECO)),$(if $(filter 2,$(CLOSE)),closed2,$(if $(filter 1,$(CLOSE)),closed,eco)),routed)
 export DESIGN TRACKER_ENTRIES THREADS FLOW_DIR RTL_FILES PLATFORM_DIR SRAM_DIR FINAL_FROM FINAL_DB
 
 OPENROAD := openroad -no_init -no_splash -exit
@@ -22,6 +23,11 @@ OPENROAD := openroad -no_init -no_splash -exit
 define openroad
 $(OPENROAD) -log $(FLOW_DIR)/$(1).log flow/$(1).tcl > /dev/null || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
 grep -E '^\[(INFO FLW|WARNING|ERROR)' $(FLOW_DIR)/$(1).log | head -40 || true
+endef
+# a script run a second time under a log of its own: (script, log)
+define openroad_as
+$(OPENROAD) -log $(FLOW_DIR)/$(2).log flow/$(1).tcl > /dev/null || { tail -20 $(FLOW_DIR)/$(2).log; exit 1; }
+grep -E '^\[(INFO FLW|WARNING|ERROR)' $(FLOW_DIR)/$(2).log | head -40 || true
 endef
 
 CONSTRAINTS := $(wildcard constraints/*.sdc)
@@ -45,6 +51,8 @@ INPUTS_extract := flow/extract.tcl $(COMMON)
 INPUTS_eco := flow/eco.tcl flow/views.tcl $(COMMON)
 INPUTS_ecospef := flow/extract_eco.tcl $(COMMON)
 INPUTS_closed := flow/eco_close.tcl flow/views.tcl $(COMMON)
+INPUTS_closedspef := flow/extract_eco.tcl $(COMMON)
+INPUTS_closed2 := flow/eco_close.tcl flow/views.tcl $(COMMON)
 STAMP_routed := $(FINAL_FROM)
 STAMP_final := $(FINAL_DB)
 INPUTS_final := flow/final.tcl flow/clock_report.tcl flow/views.tcl $(COMMON)
@@ -52,7 +60,7 @@ INPUTS_gds := flow/stream_gds.py
 INPUTS_handoff := flow/handoff.tcl flow/datasheet.py $(COMMON)
 
 .PHONY: all synth floorplan scan pdn place_global place_detail place stitch cts repair global_route detail_route eco close \
-	final gds handoff views image routed_image check-floorplan check-floorplan-fails signoff clean-flow FORCE
+	close2 final gds handoff views image routed_image check-floorplan check-floorplan-fails signoff clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -75,6 +83,7 @@ global_route: $(FLOW_DIR)/grouted.odb
 detail_route: $(FLOW_DIR)/routed.odb
 eco: $(FLOW_DIR)/eco.odb
 close: $(FLOW_DIR)/closed.odb
+close2: $(FLOW_DIR)/closed2.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 handoff: $(FLOW_DIR)/handoff/manifest.sha256
@@ -130,6 +139,13 @@ $(FLOW_DIR)/eco.spef: $(FLOW_DIR)/eco.odb $(FLOW_DIR)/ecospef.inputs.sha
 $(FLOW_DIR)/closed.odb: $(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco.spef $(FLOW_DIR)/closed.inputs.sha
 	$(call openroad,eco_close)
 	grep -A4 -E '^(extracted|hold repaired)' $(FLOW_DIR)/closed_timing.txt
+
+$(FLOW_DIR)/closed.spef: $(FLOW_DIR)/closed.odb $(FLOW_DIR)/closedspef.inputs.sha
+	EXTRACT_FROM=closed $(call openroad_as,extract_eco,extract_closed)
+
+$(FLOW_DIR)/closed2.odb: $(FLOW_DIR)/closed.odb $(FLOW_DIR)/closed.spef $(FLOW_DIR)/closed2.inputs.sha
+	CLOSE_FROM=closed CLOSE_TO=closed2 $(call openroad_as,eco_close,eco_close2)
+	grep -A4 -E '^(extracted|hold repaired)' $(FLOW_DIR)/closed2_timing.txt
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/$(FINAL_DB).odb $(FLOW_DIR)/final.inputs.sha
 	$(call openroad,final)

@@ -4,8 +4,13 @@ set ::clock_tree_built 1
 
 # The closing change, on the engineering-change stage's routed database and
 # its own extraction (flow/extract_eco.tcl), timed as sign-off times it: the
-# parasitics first, then the constraints (flow/views.tcl). The change is kept
-# small, so that the extracted parasitics stay those of almost every net:
+# parasitics first, then the constraints (flow/views.tcl). It runs twice: the
+# second time on the first one's routed database and its extraction, since
+# the first one times the nets that it changes on estimates (sixth full pass:
+# the first change's view read -0.086 ns, its extraction -0.019 ns on another
+# endpoint, through a buffer of the change stage driving 100 fF). The change
+# is kept small, so that the extracted parasitics stay those of almost every
+# net:
 # - SRAM pins at or near their slew and load limits get a buffer beside them;
 # - setup is repaired by sizing cells only: no buffer is added or removed and
 #   no cell is cloned, so the nets keep their routes and only the resized
@@ -15,12 +20,18 @@ set ::clock_tree_built 1
 # In the fourth full pass the engineering-change stage's estimate read 0.000
 # ns of setup and sign-off -0.166 ns on 25 endpoints: the 4,000 cells it
 # added or moved were timed on global-route estimates.
-load_unconstrained eco
+# CLOSE_FROM and CLOSE_TO name the databases: the first closing change runs
+# from eco to closed, the second from closed to closed2, each on the
+# extraction of the database it starts from (SPEF of the same name).
+set close_from [expr {[info exists ::env(CLOSE_FROM)] ? $::env(CLOSE_FROM) : "eco"}]
+set close_to [expr {[info exists ::env(CLOSE_TO)] ? $::env(CLOSE_TO) : "closed"}]
+utl::info FLW 108 "closing change from $close_from to $close_to on $close_from.spef"
+load_unconstrained $close_from
 set block [ord::get_db_block]
 
 proc report_close {label} {
-    global flow
-    utl::redirectFileAppendBegin $flow/closed_timing.txt
+    global flow close_to
+    utl::redirectFileAppendBegin $flow/${close_to}_timing.txt
     puts "$label"
     report_wns -max -digits 3
     report_tns -max -digits 3
@@ -54,9 +65,9 @@ foreach inst [$block getInsts] {
 # nets they change in it.
 remove_fillers
 global_route -start_incremental
-read_constraints_after_parasitics $flow/eco.spef
+read_constraints_after_parasitics $flow/$close_from.spef
 set_repair_slew
-file delete $flow/closed_timing.txt
+file delete $flow/${close_to}_timing.txt
 report_close "extracted, before the change"
 
 # Setup by sizing alone, with 0.1 ns of margin for the resized cells'
@@ -68,7 +79,7 @@ report_close "extracted, before the change"
 for {set round 1} {$round <= 4} {incr round} {
     repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 1000 \
         -skip_buffering -skip_buffer_removal -skip_gate_cloning
-    read_corner_spef $flow/eco.spef
+    read_corner_spef $flow/$close_from.spef
     report_close "setup repaired by sizing, round $round, extracted parasitics read again"
     set wns [expr {[sta::worst_slack_cmd max] * 1e9}]
     utl::info FLW 89 [format "sizing round %d: worst setup slack %.3f ns on the extracted parasitics" $round $wns]
@@ -102,7 +113,7 @@ legalize_changed
 # its four pins (RSZ-0074, sixth full pass), since the change stage's
 # incremental routing leaves such guides behind.
 estimate_parasitics -placement
-read_corner_spef $flow/eco.spef
+read_corner_spef $flow/$close_from.spef
 report_close "estimates for new nets, extracted parasitics read again"
 
 # In the sixth full pass sizing alone stopped at -0.072 ns on the enables of
@@ -111,11 +122,14 @@ report_close "estimates for new nets, extracted parasitics read again"
 # with buffering, and their new cells are placed and routed as the others.
 # The margin is 0.25 ns because the stage reads rerouted nets optimistically:
 # with 0.1 ns the round changed nothing and the final views read -0.064 ns,
-# with 0.25 ns they read -0.019 ns on the same endpoint.
-if {[sta::worst_slack_cmd max] * 1e9 < 0.25} {
+# with 0.25 ns they read -0.019 ns on the same endpoint. The round runs only
+# where sizing stopped short of its own 0.05 ns, since its new nets are timed
+# on estimates: a second closing change whose sizing meets that target keeps
+# every net it does not resize on its extracted wires.
+if {[sta::worst_slack_cmd max] * 1e9 < 0.05} {
     repair_timing -setup -setup_margin 0.25 -repair_tns 100 -max_passes 1000 \
         -skip_buffer_removal -skip_gate_cloning
-    read_corner_spef $flow/eco.spef
+    read_corner_spef $flow/$close_from.spef
     report_close "setup repaired with buffering, extracted parasitics read again"
     utl::info FLW 105 [format "buffering round: worst setup slack %.3f ns on the extracted parasitics" \
         [expr {[sta::worst_slack_cmd max] * 1e9}]]
@@ -128,7 +142,7 @@ if {[sta::worst_slack_cmd max] * 1e9 < 0.25} {
 # stage. Repaired here on the extracted parasitics, with estimates for the
 # nets that the repair makes, ahead of the SRAM pins and hold.
 repair_design -slew_margin 0 -cap_margin 0
-read_corner_spef $flow/eco.spef
+read_corner_spef $flow/$close_from.spef
 report_close "slew and load repaired to the flow's targets"
 
 # repair_design finds a load violation on the extracted parasitics but
@@ -156,7 +170,7 @@ foreach line [split $overloaded \n] {
     utl::info FLW 107 "$name/X over its load limit: $master made [dict get $stronger $master]"
     incr count
 }
-read_corner_spef $flow/eco.spef
+read_corner_spef $flow/$close_from.spef
 report_close "$count buffers over their load limit made stronger"
 
 # SRAM pins within 3% of their slew or load limit at any corner, from the
@@ -364,23 +378,23 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
 global_connect
 check_placement
-detailed_route -output_drc $flow/closed_route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $flow/${close_to}_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # antenna diodes on the rerouted nets, as in flow/eco.tcl
 for {set round 1} {$round <= 3} {incr round} {
-    if {![check_antennas -report_file $flow/closed_antenna_$round.rpt]} break
+    if {![check_antennas -report_file $flow/${close_to}_antenna_$round.rpt]} break
     remove_fillers
     repair_antennas -iterations 5 -ratio_margin 10 -diode_only -allow_congestion
     utl::info FLW 71 "[clear_guide_congestion] nets with congested guides after antenna repair"
     filler_placement $fill_cells
     global_connect
     check_placement
-    detailed_route -output_drc $flow/closed_route_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $flow/${close_to}_route_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
 check_placement
 check_supplies
-if {[check_antennas -report_file $flow/closed_antenna.rpt]} {
-    utl::warn FLW 96 "antenna ratios left over after the closing change: $flow/closed_antenna.rpt"
+if {[check_antennas -report_file $flow/${close_to}_antenna.rpt]} {
+    utl::warn FLW 96 "antenna ratios left over after the closing change: $flow/${close_to}_antenna.rpt"
 }
-write_checkpoint closed
+write_checkpoint $close_to

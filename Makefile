@@ -161,7 +161,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/gds.inputs.sha
 # each corner a Liberty timing model, the SPEF and the SDC of both modes, and
 # the port timing data sheet from the timing models
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_PASS ?= sixth full pass, second closing change
+HANDOFF_PASS ?= sixth full pass, closing change run twice
 export HANDOFF_PASS
 $(FLOW_DIR)/handoff/manifest.sha256: $(FLOW_DIR)/final.gds $(FLOW_DIR)/handoff.inputs.sha
 	mkdir -p $(FLOW_DIR)/handoff
@@ -194,9 +194,11 @@ SIGNOFF_CHECKS := check-hold-typical check-hold-area check-skew check-xprop chec
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures
 SIGNOFF_FLAGS ?=
+# sign-off's parallel jobs, set apart from the flow's pinned THREADS
+SIGNOFF_JOBS ?= 8
 signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(FLOW_DIR)/handoff/manifest.sha256
 	status=0; \
-	signoff run signoff/khovsgol_sf.toml -j $(THREADS) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/khovsgol_sf.toml -j $(SIGNOFF_JOBS) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
 	exit $$status
 

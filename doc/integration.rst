@@ -90,7 +90,8 @@ budgets below are those of the functional mode, and every minimum delay is
 0 ns.
 
 The column "as met" gives the worst bit of each group at the slow corner, taken
-from the data sheet of the sixth full pass and counted from the pin of the
+from the data sheet of the pass of record (views/khovsgol_sf_datasheet.txt,
+sixth full pass with the closing change run twice) and counted from the pin of the
 port's own clock. An input that also reaches registers of another clock (the
 ready inputs of the defer and snoop channels reach core_clk registers too) has
 a second row in the data sheet.
@@ -131,7 +132,7 @@ fast corners.
        fsb1_req_did, fsb1_dfr_ready, fsb1_snp_ready, fsb1_snp_done
      - in
      - valid 3.8 ns after the edge
-     - setup 2.642 ns
+     - setup 2.640 ns
    * - fsb1_req_ready, fsb1_rsp_valid, fsb1_rsp_did, fsb1_rsp_agent,
        fsb1_rsp_result, fsb1_dfr_valid, fsb1_dfr_did, fsb1_dfr_agent,
        fsb1_snp_valid, fsb1_snp_addr, fsb1_snp_kind
@@ -150,7 +151,7 @@ fast corners.
    * - mem_cpl_valid, mem_cpl_bus, mem_cpl_addr
      - in
      - valid 4.2 ns after the edge
-     - setup -0.680 ns
+     - setup -0.682 ns
 
 .. list-table:: Register port, cfg_clk
    :header-rows: 1
@@ -197,11 +198,11 @@ fast corners.
    * - scan_in
      - in
      - valid 4.2 ns after the edge, 10 ns in shift
-     - setup 0.151 ns
+     - setup 0.152 ns
    * - scan_out
      - out
      - required 4.2 ns before the next edge, 10 ns in shift
-     - 3.891 ns after the edge
+     - 3.885 ns after the edge
    * - scan_en
      - in
      - held at 0 in func and at 1 in shift, not timed
@@ -225,17 +226,17 @@ fast corners.
      - out
      - core_clk
      - required 4.2 ns before the next edge
-     - 3.634 ns after the edge
+     - 3.629 ns after the edge
    * - rst_core_n
      - in
      - core_clk
      - valid 4.2 ns after the edge
-     - setup -0.795 ns
+     - setup -0.794 ns
    * - rst_fsb0_n, rst_fsb1_n
      - in
      - own bus clock
      - valid 3.8 ns after the edge
-     - setup -0.313 ns
+     - setup -0.317 ns
    * - rst_cfg_n
      - in
      - cfg_clk
@@ -386,8 +387,8 @@ connects to these pins on TopMetal2.
 
 Static IR drop is held to 3% of the supply on each rail, measured from the
 block's pins with ideal supplies there, at the power of the sustained workload
-in the functional mode at the typical corner. The sign-off run of the sixth
-full pass gives 0.12% (1.40 mV) on VDD and 0.12% (1.49 mV) on VSS. The drop
+in the functional mode at the typical corner. The sign-off run of the pass of
+record gives 0.116% (1.40 mV) on VDD and 0.124% (1.49 mV) on VSS. The drop
 in the chip grid ahead of those pins is in addition.
 
 .. list-table::
@@ -428,7 +429,7 @@ rerouted nets in up to three rounds. In the first change stage a pin that the
 diodes leave over the ratio gets an sg13g2_buf_8 beside it, so that the long
 wire ends on the larger gate of the buffer. The sign-off antenna check
 (check_antennas with the kit's rules) reports no net over the ratio on the
-routed block of the sixth full pass. It covers the block's own wires. A chip
+routed block of the pass of record. It covers the block's own wires. A chip
 wire that ends on a block pin is checked at the chip level.
 
 Hand-off
@@ -465,16 +466,16 @@ Hand-off
 with a SHA-256 manifest (manifest.sha256). flow/handoff.tcl writes the views in
 one session for each corner and mode, and flow/datasheet.py writes the data
 sheet from the three Liberty models. ``make views`` then copies the views below
-into views/, to be kept under version control from the first signed-off pass
-on. No pass under the current limits is signed off yet, so views/ is not
-committed. The GDS, DEF, netlist, SPEF and SDC are never committed and come
+into views/, which is under version control and holds the views of the pass of
+record, the sixth full pass with the closing change run twice (SIGNOFF PASS).
+The GDS, DEF, netlist, SPEF and SDC are never committed and come
 from the rebuild.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
-   * - view to be committed
+   * - committed view
      - content
    * - views/khovsgol_sf.lef
      - abstract LEF
@@ -488,9 +489,10 @@ from the rebuild.
      - port timing data sheet
 
 The LEF, the Liberty views and the data sheet name their generator and the
-pass they come from in their first lines. Once they are committed and listed
-under [[rebuilt]] in the sign-off configuration, the rebuilt check compares
-them with those of a rebuild, the Liberty figures within 1%. The views are
+pass they come from in their first lines. They are listed under [[rebuilt]] in
+the sign-off configuration, so the rebuilt check compares them with those of
+the rebuild, the Liberty figures within 1%; it passed in the pass of record's
+sign-off run. The views are
 handed over only when they all come from one such rebuild.
 
 The Liberty views are timing models extracted from the routed block with its
@@ -507,8 +509,8 @@ model's arcs as a whole, and that does not reproduce the block's own timing
 under its 5% derates. This is an open weakness of the hand-off. The read-back
 (``make check-handoff-readback``) builds a top level from the LEF and each
 corner's model, with a register on every port, and compares the slack of every
-port path with the block's own timing on the routed database. On the sixth
-full pass, with derates off in both views, the 768 port paths of each corner
+port path with the block's own timing on the routed database. On the pass of
+record, with derates off in both views, the 768 port paths of each corner
 agree within 1.1 ps. With the block's 5% derates in both views, applied at the
 top to the model's arcs, the outputs still agree within 1.1 ps, but the
 block's own figures for its inputs differ from the model by up to 0.209 ns in

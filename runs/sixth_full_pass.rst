@@ -12,7 +12,10 @@ both modes at the three corners, the flow's final figures are set beside
 sign-off's, and the closing change repairs slew to the flow's own 1 ns
 target. Its whole sign-off run ends SIGNOFF FAIL on two items (setup at the
 slow corner on one endpoint, and 13 buffers over their load limit), so the
-block is not signed off.
+block was not signed off on that run. The closing change, run a second time on
+its own extraction (below, commit fab2c55), closed both: the pass with both
+closing changes is the pass of record, SIGNOFF PASS in both modes at the
+three corners with setup +0.0656 ns and hold +0.03225 ns.
 
 Tie cells and the outline
 -------------------------
@@ -300,21 +303,173 @@ path from core_clk at the fast corner. Without its crossing rule (``make
 hold-closure-fails``) the script stops, as it must, on 884 endpoints at the
 fast corner in func that fit no class.
 
+The closing change run twice: the pass of record
+------------------------------------------------
+
+Cause of the last setup miss. The closing change times the nets that it
+changes on estimates or on their old routes, until the final extraction: in
+the third run above its own view read -0.086 ns on a wait-gate enable, and
+the extraction of its database -0.019 ns on another endpoint
+(merged_victim_tag[5] to u_tracker.valid[12]), through cells whose nets were
+routed again: place30608 (sg13g2_buf_1) driving 100.6 fF in 0.60 ns,
+_59692_ (sg13g2_a221oi_1) 44.0 fF in 0.81 ns and _61751_ (sg13g2_nand3_1)
+74.6 fF in 0.86 ns. The change stage's extraction had _61751_'s net at
+64.0 fF already. Sizing cannot make those two gates stronger (the library
+has one drive of sg13g2_nand3 and of sg13g2_a221oi), and the buffering round
+times the nets that it splits on estimates.
+
+Fix, in the stage that caused it: the closing change runs a second time, on
+the first one's routed database and that database's own extraction
+(``CLOSE=2``, now the default; commit fab2c55). flow/extract_eco.tcl
+extracts either database (EXTRACT_FROM), and flow/eco_close.tcl takes
+CLOSE_FROM and CLOSE_TO. Its buffering round now runs only when sizing stops
+short of its own 0.05 ns target, so a second change whose sizing meets that
+target keeps every net it does not resize on its extracted wires. In the
+first closing change sizing stopped at -0.072 ns, so that change is the same
+as before. (Two scripts of the first try named their stage variables from
+and to, which the constraints' own loops overwrite: the first run wrote the
+extraction under the name fsb1_clk.spef and stopped. The variables are now
+close_from, close_to and extract_from.)
+
+``make gds FLOW_DIR=build/flow9e THREADS=8`` on a copy of this pass's folder
+(build/flow9) ran only the stages whose inputs changed: the change stage's
+extraction again (20:29 to 20:30), the first closing change (20:30 to 21:17,
+beside a probe run), its extraction (to 21:18), the second closing change
+(21:18 to 21:45), the final views (to 21:49) and the GDS (21:49:56). The first
+closing change's database equals the third run's (build/flow9d) byte for
+byte. A probe on a copy of build/flow9d at six threads (build/flow9f) gave
+the same final netlist, DEF and final figures as this eight-thread run.
+
+The second closing change, func at the slow corner (the binding scene), in
+its own view:
+
+==============================================  ==========  ==========
+step                                            setup WNS   hold WNS
+==============================================  ==========  ==========
+extracted, before the change                    -0.019      +0.032
+sizing, round 1                                 +0.046
+sizing, round 2                                 +0.006
+sizing, round 3                                 +0.039
+sizing, round 4                                 +0.013
+buffering round (11 buffers, 12 cells resized)  -0.068
+after hold repair                               -0.068      +0.032
+final views, extracted again                    +0.066      +0.032
+==============================================  ==========  ==========
+
+The view before the change, -0.019 ns, is sign-off's figure for the third
+run (-0.0188 ns). After the buffering round the stage read -0.068 ns and
+the extraction of its routed result +0.066 ns: the view after buffering is
+pessimistic here. That view was not compared with the extraction net by
+net. The load step made place30773 sg13g2_buf_4 (FLW-0107), and the change
+resized, moved or swapped pins on 48 cells, added 11 and routed 72 nets
+again, with no DRC violation and no antenna violation after routing. No
+SRAM pin was near its limits and no path from an input was short of hold.
+The final views: no pin over its slew, load or fanout limit, none over the
+flow's 1 ns slew target; hold cells listed by the stages 358, 5,793 um2 of
+804,231 um2 (0.72%); design area 2,099,253 um2.
+
+Flow against sign-off, worst slack in ns (flow: final_timing.txt of
+build/flow9e; sign-off: the run below):
+
+=====  =======  ===========  ============  ===========  ============
+mode   corner   setup, flow  setup, sign-  hold, flow   hold, sign-
+                             off                        off
+=====  =======  ===========  ============  ===========  ============
+func   slow     +0.066       +0.0656       +0.120       +0.1195
+func   typical  +1.320       +1.3197       +0.032       +0.0323
+func   fast     +2.408       +2.4130       +0.035       +0.0334
+shift  slow     +16.358      +16.358       +0.120       +0.1197
+shift  typical  +17.085      +17.085       +0.032       +0.03225
+shift  fast     +18.212      +18.212       +0.032       +0.0327
+=====  =======  ===========  ============  ===========  ============
+
+No figure differs by more than 10 ps (the largest, 5 ps, is setup in func at
+the fast corner, as in the pass above).
+
+Worst paths in sign-off, by mode and corner:
+
+* setup, func, slow: +0.0656 ns, merged_victim_tag[4] to u_tracker.valid[12]
+  (the endpoint of the earlier misses, now met).
+* setup, func, typical and every shift corner: scan_lockup_1 to the scan
+  input of fsb1_dfr_agent[0] (+1.320 ns in func at typical, +16.358 ns and
+  more in shift); func, fast: slice_id[2] to fsb1_snp_addr[11], +2.413 ns.
+* hold, slow, both modes: forward_words[129] into B_DIN[19] of the g_way[2]
+  SRAM, +0.1195 ns.
+* hold, typical, both modes: g_queue[0].u_defer.agent[29] to
+  fsb0_dfr_agent[1] (core_clk into fsb0_clk), +0.0323 ns.
+* hold, fast, both modes: the input bist_wdata[0] to
+  g_way[0].u_sram.bist_write_data[0], +0.0334 ns (func), +0.0327 ns (shift).
+
+Sign-off run of the pass of record. ``make handoff FLOW_DIR=build/flow9e``
+(21:55 to 21:58) and ``make views``, then with build/flow linked to
+build/flow9e, ``signoff run signoff/khovsgol_sf.toml -j 8 --record --out
+build/signoff/sixth_twice`` from 21:59 to 22:39 (40 minutes, drc 2,384 s of
+it; output in runs/signoff_sixth_pass_close_twice.txt, lines cut at 300
+characters; runs/signoff.csv rewritten by it). It ended::
+
+    SIGNOFF PASS khovsgol_sf: 30 passed; not applicable: frozen, levels,
+    faults, record
+
+signoff/pending is empty: its two rows were removed before the run, after a
+sign-off run on the probe's database (build/flow9f, same netlist and DEF)
+found nothing failing under them. The rebuilt check compared the committed
+views (views/: the LEF, the three Liberty models and the data sheet) with
+those of ``make handoff``, 5 items. The slack check: setup +0.0656 ns,
+hold +0.03225 ns at the worst, both modes at the three corners; the issue's
+margins (setup at least +0.030 ns at the slow corner, hold at least +0.010
+ns) are met. electrical: no slew, load or fanout miss. ir: 0.124% on VSS
+(1.49 mV) and 0.116% on VDD (1.40 mV). antenna, drc, lvs, routing, goals
+(die area 3.3242e+06 um2, at most 3.36e+06) and every other check passed.
+
+Figures of the run: setup_slack_ns 0.065604, hold_slack_ns 0.03225,
+die_area_um2 3.3242e+06, core_area_um2 3.2931e+06, cell_area_um2 8.0557e+05,
+wire_length_um 4.2547e+06, power_mw 74.325, timed_endpoints 26140,
+exceptions 10, excepted_endpoints 322.
+
+The mutants check passed (its limit allows survivors). Its one survivor
+changes the clock-gate enable of the corrected-error counter
+(rtl/sf_regfile.sv, u_regfile.u_corrected_gate) to constant 1. With the
+gate always open the counter reloads its own value (base plus a zero count)
+on the cycles that the gate would have skipped, so no functional test can
+tell the mutant apart; it shows in power only. It is listed here and left.
+
+The project's checks on build/flow9e (``make -k check-hold-typical
+check-hold-area check-skew check-xprop check-scan-shift
+check-handoff-readback FLOW_DIR=build/flow9e THREADS=4``, 21:59 to 22:05,
+all PASS):
+
+* check-hold-typical: +0.032 ns in func and in shift at fsb0_dfr_agent[1].
+* check-hold-area: 417 cells named by hold repair, 6,809.4 of 804,231.0 um2
+  (0.85%); of the 358 cells in hold_cells.txt, 355 are in the database
+  (5,793.4 um2, 0.72%). The three missing names (hold_port_034518,
+  hold_port_134519, hold34520) were added by this pass's own closing change
+  in build/flow9 and listed there; the closing change run again in the copied
+  folder appends to that list without clearing it. A build from an empty
+  folder lists only the cells of its own stages.
+* check-skew: core_clk at the slow corner 0.486 ns with the SRAM pins and
+  0.318 ns without, insertion 1.978 ns; typical 0.322 ns, fast 0.226 ns. The
+  SRAM pins lead by 0.212 ns on average at the slow corner (g_way[0] -0.011
+  ns to g_way[7] 0.303 ns).
+* check-scan-shift: eight chains of 742 or 743 flops, no wrong bit.
+* check-xprop: 847 samples, no unknown control output, RTL and netlist.
+* check-handoff-readback: 768 port paths at each corner, within 0.8 ps
+  (slow), 0.8 ps (typical) and 1.1 ps (fast) without derates. With the
+  block's 5% derates on the model's arcs in the top, inputs differ by up to
+  209.5 ps in setup at the slow corner (85.9 ps at the fast corner).
+
+runs/hold_closure.rst was generated again on this database (``make
+hold-closure FLOW_DIR=build/flow9e PASS_NAME="sixth full pass, closing change
+run twice"``, 22:05 to 22:07). Its worst hold is +0.032 ns, core_clk into
+fsb0_clk at typical, as above.
+
 Open
 ----
 
-* Setup at the slow corner, -0.117 ns on one endpoint. The closing change
-  does not see a path that its own rerouting lengthens. Not yet tried: a
-  second sizing round on the closing change's own extraction, or timing the
-  resized cells' nets on estimates from their new routes before the final
-  extraction.
-* The 13 overloaded buffers. The closing change now makes each of them
-  stronger (sg13g2_buf_1 to sg13g2_buf_4, FLW-0107), which mended them in its
-  run above; one other buffer, place30773, then came out 9 fF over its limit
-  after its net was routed again. The step judges the load before routing, so
-  a buffer within a few per cent of its limit is not yet taken.
-* The wait-gate enables, the fifth pass's worst paths, stay within 0.07 ns
-  of the limit inside the closing change (-0.066 ns before the final
-  routing, met after it).
-* The views in views/ and their [[rebuilt]] listing, and release 1.0, wait
-  for a pass that is signed off.
+* Release 1.0, the ``make signoff`` run in one piece from a clean checkout
+  with sign-off's --release bars, has not been made on this pass.
+* The closing change's view after its buffering round is not exact for the
+  nets that the round splits (-0.068 ns in the view, +0.066 ns after routing
+  and extraction in the second change); not traced net by net.
+* The hold-cell list of a stage that runs again in the same folder keeps the
+  names of the earlier run (three such names in build/flow9e).
+* The Liberty models carry no on-chip variation derate (read-back above).

@@ -14,6 +14,20 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# the committed hand-off views (make views) against the ones that make
+# handoff has just built from the final database
+[[rebuilt]]
+committed = "views/khovsgol_sf.lef"
+built = "build/flow/handoff/khovsgol_sf.lef"
+
+[[rebuilt]]
+committed = "views/khovsgol_sf_*.lib"
+built = "build/flow/handoff/khovsgol_sf_*.lib"
+
+[[rebuilt]]
+committed = "views/khovsgol_sf_datasheet.txt"
+built = "build/flow/handoff/khovsgol_sf_datasheet.txt"
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 

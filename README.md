@@ -4,11 +4,11 @@ khovsgol-sf is one slice of the inclusive snoop filter of a dual-bus server chip
 
 ![Placed block, sixth full pass](runs/placed.png)
 
-![Routed block, sixth full pass](runs/routed.png)
+![Routed block, sixth full pass with the closing change run twice](runs/routed.png)
 
-The pass of record is the fifth full pass (runs/fifth_full_pass.rst): the fourth pass's database after its engineering-change stage (runs/fourth_full_pass.rst, the frozen RTL from synthesis to GDS) taken through the closing change and the final views, and the whole sign-off run in both modes. Its sign-off run ended SIGNOFF PASS in both modes at the three corners under the lock of its time (29 checks passed): setup +0.043 ns at the slow corner, hold +0.002 ns at the worst (shift, fast corner). The lock now adds a goal on the die area, at most 3,360,000 um2, which the fifth pass's die (3,410,507 um2) misses, so the block is not signed off under the current lock.
+The pass of record is the sixth full pass with the closing change run twice (runs/sixth_full_pass.rst, section The closing change run twice: the pass of record). The frozen RTL went from synthesis to the change stage's extraction with the scripts of commit 34bbe1b, and through both closing changes, the final views and the GDS with those of commit fab2c55 (build folder flow9e, eight threads). Its whole sign-off run, with the views in views/ and `--record`, ended SIGNOFF PASS in both modes at the three corners, 30 checks passed and signoff/pending empty: setup +0.0656 ns at the slow corner, hold +0.03225 ns at the worst, die area 3,324,162 um2 within its goal of 3,360,000 um2 (runs/signoff_sixth_pass_close_twice.txt). The figures below that name this pass come from that run and the project's checks on the same database.
 
-The sixth full pass (runs/sixth_full_pass.rst, built from synthesis with the scripts of commit 34bbe1b) shares tie cells (1,445 in place of 6,777), which brings the die to 3,324,162 um2, within the goal, and times func and shift at the three corners in every stage after the clock tree. Its whole sign-off run ended SIGNOFF FAIL on two design items, both now listed in signoff/pending with their figures (goals failed too, but only on the fifth pass's pending row for the die area, under which nothing failed any more; the row is removed): setup -0.117 ns at the slow corner on one endpoint (merged_victim_tag[0] to u_tracker.valid[12]), and 13 sg13g2_buf_1 over their 300 fF load limit at the slow corner (up to 347 fF). Hold is met everywhere (+0.032 ns at the worst), the die area is within its goal, and the antenna, DRC, LVS and IR checks pass. The fourth, third, second and first full passes stay on record for comparison.
+The same pass with one closing change (the sixth pass's first sign-off run) ended SIGNOFF FAIL on setup (-0.117 ns on one endpoint) and on 13 buffers over their load limit; the closing change run a second time on its own extraction closed both. The fifth full pass was signed off under the lock of its time but misses the die-area goal of the current lock (3,410,507 um2). The fifth, fourth, third, second and first full passes stay on record for comparison.
 
 RTL freeze: the RTL is frozen at commit e2b3956, whose rtl/ is unchanged in every later commit. Coverage is 99.7% of lines and 98.5% of branches (signoff coverage check at commit 828e1f4, same RTL), against 90%, and runs in CI. A later RTL change needs a reason from a report, a review or a failing test.
 
@@ -26,16 +26,16 @@ RTL freeze: the RTL is frozen at commit e2b3956, whose rtl/ is unchanged in ever
 | tie cells | shared, within Liberty's fanout | 1,445 in the final netlist (1,326 sg13g2_tiehi, 119 sg13g2_tielo), at most 8 loads each within 50 um (width plus height); fifth pass 6,777 | sixth full pass |
 | placed setup, slow corner with OCV | WNS no worse than -0.42 ns | -0.044 ns (loads scaled by 1.12 as sign-off scales them); -0.067 ns in the second full pass, 0.000 ns in the first | third full pass (`make place` stage); runs/placement_repair.rst for the first |
 | global route setup, slow corner | reach routing near timing | -0.426 ns after two rounds of repair, each followed by a global routing (-3.259 ns before, -1.949 ns after the first round); third pass -0.765 ns | fourth full pass (runs/fourth_full_pass.rst) |
-| routed setup, slow corner | 8.47 ns met | sixth pass: signoff -0.117 ns on 1 of 12,891 endpoints (merged_victim_tag[0] to u_tracker.valid[12]), the flow's final views the same; fifth pass signoff: met, +0.0429 ns at the slow corner in func, 12,890 endpoints; flow extraction with sign-off's scale: +0.043 ns; fourth pass -0.166 ns on 25 endpoints, third pass -0.373 ns | full sign-off run of the fifth pass (runs/fifth_full_pass.rst) |
-| hold, three corners, both modes | met | sixth pass: signoff +0.032 ns at the worst (typical in both modes at fsb0_dfr_agent[1], core_clk into fsb0_clk; fast at g_way[0].u_sram.bist_write_data[0] from bist_wdata[0]), +0.118 ns at slow, the flow's final views +0.032 ns at the worst, own typical check +0.032 ns in both modes; fifth pass signoff: met, +0.002 ns at the worst, in shift at the fast corner (cfg_req_level into u_regfile.u_req_sync.stage1); in func +0.011 ns at the fast corner (g_way[0].u_sram.bist_write_data[26] into the g_way[7] SRAM), +0.038 ns at typical, +0.106 ns at slow; own typical check +0.011 ns in func and in shift (g_way[7] B_BIST_DIN[26]); fourth pass -0.005 ns at the fast corner on the input mem_cpl_addr[13], where the flow's view, reading its constraints before the parasitics, read +0.040 ns | full sign-off run of the fifth pass; `make check-hold-typical` |
-| hold buffers | under 8% of standard-cell area | sixth pass 0.85% (417 delay and hold cells, 6,809 um2 of 803,264 um2; the 355 listed by the stages 0.72%); fifth pass 1.49% (792 delay and hold cells, 12,973 um2; 742 of the 745 cells the stages listed, 1.39%) | fifth full pass; `make check-hold-area` |
-| clock skew and insertion | under 0.6 ns, at most 2.7 ns | sixth pass: core_clk 0.482 ns with the SRAM pins (0.315 without) and insertion 1.976 ns at the slow corner, 0.319 and 0.224 ns at typical and fast; SRAM pins 0.211 ns ahead on average (g_way[0] 0.011 ns behind, g_way[7] 0.301 ns ahead); fifth pass: core_clk 0.442 ns with the SRAM pins (0.290 without) and insertion 2.000 ns at the slow corner, 0.282 and 0.194 ns at typical and fast; SRAM pins 0.164 ns ahead, short of the plan's 0.25 ns; bus trees 1.03 ns shorter; third pass 0.654 ns and 2.201 ns | fifth full pass; `make check-skew` |
-| scan shift through every chain | 8 chains shift a pattern | 8 chains of 742 or 743 flops, no wrong bit, with the bus and core clocks offset either way | fifth full pass; `make check-scan-shift` |
+| routed setup, slow corner | 8.47 ns met, at least +0.030 ns at sign-off | pass of record: signoff +0.0656 ns (merged_victim_tag[4] to u_tracker.valid[12]), the flow's final views +0.066 ns; sixth pass with one closing change: signoff -0.117 ns on 1 of 12,891 endpoints; fifth pass signoff: met, +0.0429 ns at the slow corner in func, 12,890 endpoints; flow extraction with sign-off's scale: +0.043 ns; fourth pass -0.166 ns on 25 endpoints, third pass -0.373 ns | full sign-off runs of the pass of record (runs/sixth_full_pass.rst) and of the fifth pass (runs/fifth_full_pass.rst) |
+| hold, three corners, both modes | met, at least +0.010 ns at sign-off | pass of record: signoff +0.03225 ns at the worst (typical, core_clk into fsb0_clk at fsb0_dfr_agent[1]; fast +0.0327 ns at g_way[0].u_sram.bist_write_data[0]), +0.1195 ns at slow, the flow's final views within 2 ps of these, own typical check +0.032 ns in both modes; sixth pass with one closing change: signoff +0.032 ns at the worst (typical in both modes at fsb0_dfr_agent[1], core_clk into fsb0_clk; fast at g_way[0].u_sram.bist_write_data[0] from bist_wdata[0]), +0.118 ns at slow, the flow's final views +0.032 ns at the worst, own typical check +0.032 ns in both modes; fifth pass signoff: met, +0.002 ns at the worst, in shift at the fast corner (cfg_req_level into u_regfile.u_req_sync.stage1); in func +0.011 ns at the fast corner (g_way[0].u_sram.bist_write_data[26] into the g_way[7] SRAM), +0.038 ns at typical, +0.106 ns at slow; own typical check +0.011 ns in func and in shift (g_way[7] B_BIST_DIN[26]); fourth pass -0.005 ns at the fast corner on the input mem_cpl_addr[13], where the flow's view, reading its constraints before the parasitics, read +0.040 ns | full sign-off runs of the pass of record and of the fifth pass; `make check-hold-typical` |
+| hold buffers | under 8% of standard-cell area | pass of record 0.85% (417 delay and hold cells, 6,809 um2 of 804,231 um2); sixth pass with one closing change 0.85% (417 delay and hold cells, 6,809 um2 of 803,264 um2; the 355 listed by the stages 0.72%); fifth pass 1.49% (792 delay and hold cells, 12,973 um2; 742 of the 745 cells the stages listed, 1.39%) | pass of record and fifth full pass; `make check-hold-area` |
+| clock skew and insertion | under 0.6 ns, at most 2.7 ns | pass of record: core_clk 0.486 ns with the SRAM pins (0.318 without) and insertion 1.978 ns at the slow corner, 0.322 and 0.226 ns at typical and fast, SRAM pins 0.212 ns ahead on average; sixth pass with one closing change: core_clk 0.482 ns with the SRAM pins (0.315 without) and insertion 1.976 ns at the slow corner, 0.319 and 0.224 ns at typical and fast; SRAM pins 0.211 ns ahead on average (g_way[0] 0.011 ns behind, g_way[7] 0.301 ns ahead); fifth pass: core_clk 0.442 ns with the SRAM pins (0.290 without) and insertion 2.000 ns at the slow corner, 0.282 and 0.194 ns at typical and fast; SRAM pins 0.164 ns ahead, short of the plan's 0.25 ns; bus trees 1.03 ns shorter; third pass 0.654 ns and 2.201 ns | pass of record and fifth full pass; `make check-skew` |
+| scan shift through every chain | 8 chains shift a pattern | 8 chains of 742 or 743 flops, no wrong bit, with the bus and core clocks offset either way | pass of record and fifth full pass; `make check-scan-shift` |
 | no unknown control output after reset | none | none in 847 samples | `make check-xprop` on the frozen RTL |
-| antenna | no net over the ratio | none; second pass 1, first pass 38 | full sign-off runs of the fifth, fourth and third passes |
-| static IR drop | at most 3% on each rail | the ir check passes; 0.13% on VDD and VSS in the second pass's run from the routed database | full sign-off runs of the fifth, fourth, third and second passes |
-| DRC and LVS | clean, with no waiver | both pass (the SRAMs are black boxes); density not checked by the run | full sign-off runs of the fifth, fourth and third passes |
-| sign-off | SIGNOFF PASS in both modes | sixth pass: SIGNOFF FAIL on slack and electrical (setup -0.117 ns on one endpoint, 13 load misses) and on goals' stale pending row, 26 checks pass (runs/signoff_sixth_pass.txt); fifth pass: SIGNOFF PASS: 29 checks pass, none open (the run wrote runs/signoff.csv with --record); in the clean clone's `make signoff` SIGNOFF PASS with record compared (17 of 17) and lock not applicable there. The fourth pass ended OPEN on slack and electrical | full sign-off runs of the fifth pass (runs/signoff_fifth_pass.txt, runs/signoff_fifth_pass_clean.txt) |
+| antenna | no net over the ratio | none; second pass 1, first pass 38 | full sign-off runs of the pass of record and of the fifth, fourth and third passes |
+| static IR drop | at most 3% on each rail | pass of record 0.116% (1.40 mV) on VDD and 0.124% (1.49 mV) on VSS; 0.13% on VDD and VSS in the second pass's run from the routed database | full sign-off runs of the pass of record and of the fifth, fourth, third and second passes |
+| DRC and LVS | clean, with no waiver | both pass (the SRAMs are black boxes); density not checked by the run | full sign-off runs of the pass of record and of the fifth, fourth and third passes |
+| sign-off | SIGNOFF PASS in both modes | pass of record: SIGNOFF PASS, 30 checks pass, rebuilt among them (5 committed views), signoff/pending empty, runs/signoff.csv written with --record (runs/signoff_sixth_pass_close_twice.txt); sixth pass with one closing change: SIGNOFF FAIL on slack and electrical (setup -0.117 ns on one endpoint, 13 load misses) and on goals' stale pending row, 26 checks pass (runs/signoff_sixth_pass.txt); fifth pass: SIGNOFF PASS: 29 checks pass, none open (the run wrote runs/signoff.csv with --record); in the clean clone's `make signoff` SIGNOFF PASS with record compared (17 of 17) and lock not applicable there. The fourth pass ended OPEN on slack and electrical | full sign-off runs of the pass of record (runs/signoff_sixth_pass_close_twice.txt), of the sixth pass and of the fifth pass (runs/signoff_fifth_pass.txt, runs/signoff_fifth_pass_clean.txt) |
 
 Every figure in this table names the run that made it. runs/runs.csv has one row a run and runs/*.rst a record of each run that decided something.
 
@@ -57,13 +57,16 @@ Closed:
 - `make signoff` from a clean checkout of commit a7ce442 (the fourth pass's scripts) to GDS in 2 hours 12 minutes on six threads, with the fourth pass's final figures exactly; the same clone brought to commit 98a4eaf rebuilt only the new stages, the final views and the GDS (52 minutes), with the fifth pass's figures exactly, and at commit 458533e `make signoff` rebuilt nothing and ended SIGNOFF PASS with the project's checks passing (66 minutes; runs/fifth_full_pass.rst)
 
 - the sixth full pass (runs/sixth_full_pass.rst): tie cells shared (1,445 in the final netlist, in place of 6,777), die 3,324,162 um2 within the goal; repair, global routing, the change stage, the closing change and the final views time func and shift at the three corners, each with its own bus-clock offsets, and shift hold went from +0.002 to +0.032 ns; the flow's final figures agree with sign-off's within 5 ps in every mode and corner; no pin over the flow's 1 ns slew target; the own typical-hold check's gap to sign-off (0.048 ns on this pass) traced to the kit's later revision of the cell Liberty, which the own checks now no longer read
-- the hold-closure report (runs/hold_closure.rst, `make hold-closure`, generated on the sixth pass) and the hand-off read-back (`make check-handoff-readback`: PASS on the sixth pass, every compared port path within 1.1 ps without derates; `make check-handoff-readback-fails` fails on a model without the setup arc of fsb0_req_valid)
+- the pass of record (runs/sixth_full_pass.rst, section The closing change run twice): the closing change runs a second time on the first one's routed database and its own extraction (`CLOSE=2`), which took setup from -0.019 to +0.0656 ns and left no load miss; SIGNOFF PASS in both modes at the three corners with signoff/pending empty, the project's checks all pass on it
+- the hand-off views of the pass of record committed in views/ (abstract LEF, the three Liberty models, the port timing data sheet) and listed under [[rebuilt]], which passed in its sign-off run; doc/integration.rst gives the port budgets as met from that data sheet
+- the hold-closure report (runs/hold_closure.rst, `make hold-closure`, generated on the pass of record) and the hand-off read-back (`make check-handoff-readback`: PASS on the pass of record, every compared port path within 1.1 ps without derates; `make check-handoff-readback-fails` fails on a model without the setup arc of fsb0_req_valid, seen on the sixth pass)
 
 Open:
 
-- the sixth full pass is not signed off: setup -0.117 ns at the slow corner on one endpoint, and 13 sg13g2_buf_1 over their 300 fF load limit (signoff/pending). The closing change now makes such buffers stronger; run again on the sixth pass's change-stage database it left setup -0.064 ns on the same endpoint and one buffer 9 fF over its limit, and with its buffering margin raised to 0.25 ns -0.019 ns and that buffer 36 fF over (`signoff run --only slack,electrical`, runs/sixth_full_pass.rst); the whole sign-off run was not made on that database
+- the closing change's own view after its buffering round is not exact for the nets that the round splits (-0.068 ns in the view, +0.066 ns after routing and extraction in the second change); the final extraction and sign-off judge it. Not traced net by net
+- the hold-cell list of a stage that runs again in the same build folder keeps the names of its earlier run (three names in the pass of record's folder, which the hold-area check reports as not found); a build from an empty folder does not have them
 - the Liberty models carry no on-chip variation derate (write_timing_model sets them aside): with the block's 5% derates applied to the model's arcs at the top, the inputs differ from the block's own timing by up to 0.209 ns in setup at the slow corner (doc/integration.rst, section Hand-off)
-- release 1.0 (`make signoff` in one piece from a clean checkout with --release) has not been run
+- release 1.0 (`make signoff` in one piece from a clean checkout of one commit with --release) has not been run; it takes about 4 hours 40 minutes at eight threads on this machine (synthesis to the change stage's extraction 2 h 32 min, the two closing changes about 37 and 27 min, final views, GDS and hand-off about 10 min, sign-off 40 min on eight jobs, the project's checks about 10 min)
 
 ## Tools
 
@@ -92,10 +95,10 @@ The test command is `make test`, which `.ci/run` calls after installing pytest a
 | `make vectors` | drives the scenarios and directed cases through the reference model and writes tb/vectors |
 | `make bench` | builds and runs the testbench locally with Verilator |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place` | the flow through placement, each stage from the previous checkpoint |
-| `make stitch`, `cts`, `repair`, `global_route`, `detail_route`, `final`, `gds` | the rest of the flow to GDS; `ECO=1` puts extraction (flow/extract.tcl) and the engineering-change stage `make eco` between routing and the final views, and leaves the antenna repair to that stage; `CLOSE=1` (the default with `ECO=1`) adds the extraction of the change stage's database (flow/extract_eco.tcl) and the closing change `make close` (flow/eco_close.tcl), from which the final views are taken |
-| `make handoff` | the views for chip integration in build/flow/handoff/: GDS, DEF, netlist, abstract LEF, and for each corner a Liberty timing model, the SPEF and the SDC of both modes, each timed in a session of its own corner as sign-off times it, the port timing data sheet and a SHA-256 manifest; `make views` copies the LEF, the three Liberty models and the data sheet into views/, to be committed and listed under [[rebuilt]] for sign-off's rebuilt check once a pass is signed off (not yet) (six openroad sessions, about 5 minutes on the fifth pass's database) |
+| `make stitch`, `cts`, `repair`, `global_route`, `detail_route`, `final`, `gds` | the rest of the flow to GDS; `ECO=1` puts extraction (flow/extract.tcl) and the engineering-change stage `make eco` between routing and the final views, and leaves the antenna repair to that stage; `CLOSE=2` (the default with `ECO=1`) adds the extraction of the change stage's database (flow/extract_eco.tcl), the closing change `make close` (flow/eco_close.tcl), the extraction of its database and the closing change again on that extraction, `make close2`, from which the final views are taken; `CLOSE=1` stops after the first closing change |
+| `make handoff` | the views for chip integration in build/flow/handoff/: GDS, DEF, netlist, abstract LEF, and for each corner a Liberty timing model, the SPEF and the SDC of both modes, each timed in a session of its own corner as sign-off times it, the port timing data sheet and a SHA-256 manifest; `make views` copies the LEF, the three Liberty models and the data sheet into views/, which is committed from the pass of record and listed under [[rebuilt]] for sign-off's rebuilt check (six openroad sessions, 3 minutes on the pass of record's database at eight threads) |
 | `make check-hold-typical`, `check-hold-area`, `check-skew`, `check-xprop`, `check-scan-shift` | the project's own checks; `make checks-fail` shows each failing on a bad input |
-| `make signoff` | rebuilds from a clean checkout to GDS, runs the full sign-off and the project's checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. Run whole in a fresh clone of commit 7275cd2 (the third pass's scripts) with `THREADS=6`, beside other runs on this machine: synthesis to GDS in 3 hours 20 minutes and the whole command in 4 hours 35 minutes (sign-off about 70 minutes on six jobs, the project's checks 5); it gave the third pass's figures exactly, sign-off ended OPEN on slack and the skew check failed, as in the third pass. The fourth pass's stages, run one by one from the third pass's stitched database: the tree 5 minutes (two threads), the repair after it 7, global routing with its two repair rounds 31 (four threads), detailed routing 61, extraction 1, the change stage 33, the final views 2 and the GDS 14 seconds (eight threads, beside the clean rebuild); its sign-off run 70 minutes on eight jobs, most of it in drc, and the project's checks about 10 minutes. A fresh clone of commit a7ce442 (the fourth pass's scripts), `THREADS=6`, went from synthesis to GDS in 2 hours 12 minutes with the fourth pass's figures exactly; brought to commit 98a4eaf, `make gds` there ran only the extraction of the change stage's database, the closing change (48 minutes), the final views and the GDS, 52 minutes, with the fifth pass's figures exactly; at commit 458533e `make signoff` there rebuilt nothing, ran sign-off (SIGNOFF PASS) and the project's checks (all pass) in 66 minutes on six jobs, return code 0. From synthesis the command thus takes about 4 hours 10 minutes on six threads on this machine (2 h 12 min to the fourth pass's GDS, 52 min for the new stages, 66 min of sign-off and checks), run in three parts as the scripts were committed; it has not been run in one piece at a single commit. The fifth pass's closing change took 36 minutes on eight threads, its final views 3, its sign-off run 62 minutes on eight jobs. The sixth pass, `make gds` from an empty build folder on eight threads, ran from synthesis to the change stage's extraction in 2 hours 32 minutes, its closing change 37 minutes (the second run; the first stopped, runs/sixth_full_pass.rst), its final views and GDS 10, and its sign-off run 57 minutes on eight jobs; with both modes at three corners the stages after the tree take about 7 minutes to load their six scenes |
+| `make signoff` | rebuilds from a clean checkout to GDS, runs the full sign-off and the project's checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. Run whole in a fresh clone of commit 7275cd2 (the third pass's scripts) with `THREADS=6`, beside other runs on this machine: synthesis to GDS in 3 hours 20 minutes and the whole command in 4 hours 35 minutes (sign-off about 70 minutes on six jobs, the project's checks 5); it gave the third pass's figures exactly, sign-off ended OPEN on slack and the skew check failed, as in the third pass. The fourth pass's stages, run one by one from the third pass's stitched database: the tree 5 minutes (two threads), the repair after it 7, global routing with its two repair rounds 31 (four threads), detailed routing 61, extraction 1, the change stage 33, the final views 2 and the GDS 14 seconds (eight threads, beside the clean rebuild); its sign-off run 70 minutes on eight jobs, most of it in drc, and the project's checks about 10 minutes. A fresh clone of commit a7ce442 (the fourth pass's scripts), `THREADS=6`, went from synthesis to GDS in 2 hours 12 minutes with the fourth pass's figures exactly; brought to commit 98a4eaf, `make gds` there ran only the extraction of the change stage's database, the closing change (48 minutes), the final views and the GDS, 52 minutes, with the fifth pass's figures exactly; at commit 458533e `make signoff` there rebuilt nothing, ran sign-off (SIGNOFF PASS) and the project's checks (all pass) in 66 minutes on six jobs, return code 0. From synthesis the command thus takes about 4 hours 10 minutes on six threads on this machine (2 h 12 min to the fourth pass's GDS, 52 min for the new stages, 66 min of sign-off and checks), run in three parts as the scripts were committed; it has not been run in one piece at a single commit. The fifth pass's closing change took 36 minutes on eight threads, its final views 3, its sign-off run 62 minutes on eight jobs. The sixth pass, `make gds` from an empty build folder on eight threads, ran from synthesis to the change stage's extraction in 2 hours 32 minutes, its closing change 37 minutes (the second run; the first stopped, runs/sixth_full_pass.rst), its final views and GDS 10, and its sign-off run 57 minutes on eight jobs; the pass of record's second closing change took 27 minutes, its final views and GDS 5 and its sign-off run 40 minutes on eight jobs (`SIGNOFF_JOBS`, apart from the flow's `THREADS`); with both modes at three corners the stages after the tree take about 7 minutes to load their six scenes |
 
 Each flow stage depends on a content stamp of its inputs, so a fresh checkout redoes a stage only when what it reads has changed.
 

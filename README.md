@@ -6,7 +6,7 @@ khovsgol-sf is one slice of the inclusive snoop filter of a dual-bus server chip
 
 ![Routed block, sixth full pass with the closing change run twice](runs/routed.png)
 
-The pass of record is the sixth full pass with the closing change run twice (runs/sixth_full_pass.rst, section The closing change run twice: the pass of record). The frozen RTL went from synthesis to the change stage's extraction with the scripts of commit 34bbe1b, and through both closing changes, the final views and the GDS with those of commit fab2c55 (build folder flow9e, eight threads). Its whole sign-off run, with the views in views/ and `--record`, ended SIGNOFF PASS in both modes at the three corners, 30 checks passed and signoff/pending empty: setup +0.0656 ns at the slow corner, hold +0.03225 ns at the worst, die area 3,324,162 um2 within its goal of 3,360,000 um2 (runs/signoff_sixth_pass_close_twice.txt). The figures below that name this pass come from that run and the project's checks on the same database.
+The pass of record is the sixth full pass with the closing change run twice (runs/sixth_full_pass.rst, section The closing change run twice: the pass of record). The frozen RTL went from synthesis to the change stage's extraction with the scripts of commit 34bbe1b, and through both closing changes, the final views and the GDS with those of commit fab2c55 (build folder flow9e, eight threads). Its whole sign-off run, with the views in views/ (committed with the run's records in commit 7c0049a) and `--record`, ended SIGNOFF PASS in both modes at the three corners, 30 checks passed and signoff/pending empty: setup +0.0656 ns at the slow corner, hold +0.03225 ns at the worst, die area 3,324,162 um2 within its goal of 3,360,000 um2 (runs/signoff_sixth_pass_close_twice.txt). The figures below that name this pass come from that run and the project's checks on the same database.
 
 The same pass with one closing change (the sixth pass's first sign-off run) ended SIGNOFF FAIL on setup (-0.117 ns on one endpoint) and on 13 buffers over their load limit; the closing change run a second time on its own extraction closed both. The fifth full pass was signed off under the lock of its time but misses the die-area goal of the current lock (3,410,507 um2). The fifth, fourth, third, second and first full passes stay on record for comparison.
 

@@ -457,6 +457,19 @@ all PASS):
   block's 5% derates on the model's arcs in the top, inputs differ by up to
   209.5 ps in setup at the slow corner (85.9 ps at the fast corner).
 
+Each of these checks was seen to fail on its bad input from this database
+(``make -k checks-fail check-handoff-readback-fails hold-closure-fails
+FLOW_DIR=build/flow9e THREADS=4``, 23:10 to 23:17, return code 0, so every
+failing case failed as it must): hold-typical -0.457 ns on the tree stage's
+database; hold-area 9.86% with 4,925 unconnected hold cells added, and no
+hold cell found on the tree stage's database; skew over the limit at every
+corner with one register's clock delayed (1.420 ns at the slow corner);
+xprop an unknown scan_out[7] with scan_out driven by z; scan-shift wrong
+bits with the five lockup latches replaced by buffers; the read-back "no
+path in the top view" on fsb0_req_valid's setup arc taken out; the
+hold-closure script 883 endpoints it cannot classify without its crossing
+rule.
+
 runs/hold_closure.rst was generated again on this database (``make
 hold-closure FLOW_DIR=build/flow9e PASS_NAME="sixth full pass, closing change
 run twice"``, 22:05 to 22:07). Its worst hold is +0.032 ns, core_clk into

@@ -359,8 +359,16 @@ final views, extracted again                    +0.066      +0.032
 The view before the change, -0.019 ns, is sign-off's figure for the third
 run (-0.0188 ns). After the buffering round the stage read -0.068 ns and
 the extraction of its routed result +0.066 ns: the view after buffering is
-pessimistic here. That view was not compared with the extraction net by
-net. The load step made place30773 sg13g2_buf_4 (FLW-0107), and the change
+pessimistic here. The cause, from the second change replayed up to that
+point (flow/eco_close.tcl cut after its buffering round, with a
+report_checks of the func slow scene; four threads, the same sizing figures
+as the pass; not committed): the worst path in that view ends at the enable of
+u_tracker.g_entry[5]'s clock gate, where _68323_ (sg13g2_o21ai_1) drives
+67 fF in 1.00 ns into the round's new buffer rebuffer34555. The buffer took
+every load of the routed net, and reading the extracted parasitics again put
+that net's whole wire (56.8 fF before the corner scale) on the stub that is
+left between the gate and the buffer. Routed and extracted, the stub is
+0.8 fF and the buffer's new net 59.2 fF. The load step made place30773 sg13g2_buf_4 (FLW-0107), and the change
 resized, moved or swapped pins on 48 cells, added 11 and routed 72 nets
 again, with no DRC violation and no antenna violation after routing. No
 SRAM pin was near its limits and no path from an input was short of hold.
@@ -480,9 +488,11 @@ Open
 
 * Release 1.0, the ``make signoff`` run in one piece from a clean checkout
   with sign-off's --release bars, has not been made on this pass.
-* The closing change's view after its buffering round is not exact for the
-  nets that the round splits (-0.068 ns in the view, +0.066 ns after routing
-  and extraction in the second change); not traced net by net.
+* The closing change's view after its buffering round puts a split net's
+  whole extracted wire on the stub between the driver and the new buffer
+  (-0.068 ns in the view, +0.066 ns after routing and extraction in the
+  second change). The view is pessimistic there and the final extraction
+  judges; the stage does not yet drop the stale parasitics of a split net.
 * The hold-cell list of a stage that runs again in the same folder keeps the
   names of the earlier run (three such names in build/flow9e).
 * The Liberty models carry no on-chip variation derate (read-back above).

@@ -483,6 +483,21 @@ hold-closure FLOW_DIR=build/flow9e PASS_NAME="sixth full pass, closing change
 run twice"``, 22:05 to 22:07). Its worst hold is +0.032 ns, core_clk into
 fsb0_clk at typical, as above.
 
+Reproduction from a clean checkout
+----------------------------------
+
+A fresh clone of commit 7c0049a (the pass of record's scripts, views and
+records) ran ``make gds THREADS=8`` in an empty build folder from 22:48, beside
+the work above, as a check that the release run will give the pass of
+record's databases. It is not the release run (that is ``make signoff`` in
+one piece) and was stopped with this session. Each stage's database that it
+had written by 01:23 equals the pass's byte for byte: synthesis netlist,
+floorplan, scan, power grid, global and detailed placement, stitching, the
+tree, repair, global routing, detailed routing (00:24) and the change stage
+(01:08); the extracted SPEF of the routed and of the change stage's
+database differ only in their date line. The flow took 2 hours 21 minutes to
+the change stage's extraction at eight threads.
+
 Open
 ----
 

@@ -66,7 +66,7 @@ Open:
 - the closing change's own view after its buffering round puts a split net's whole extracted wire on the stub between the driver and the new buffer (-0.068 ns in the view at the enable of u_tracker.g_entry[5]'s clock gate, +0.066 ns after routing and extraction in the second change; the stub is 0.8 fF routed). The view is pessimistic there, and the final extraction and sign-off judge; the stage does not yet drop a split net's stale parasitics
 - the hold-cell list of a stage that runs again in the same build folder keeps the names of its earlier run (three names in the pass of record's folder, which the hold-area check reports as not found); a build from an empty folder does not have them
 - the Liberty models carry no on-chip variation derate (write_timing_model sets them aside): with the block's 5% derates applied to the model's arcs at the top, the inputs differ from the block's own timing by up to 0.209 ns in setup at the slow corner (doc/integration.rst, section Hand-off)
-- release 1.0 (`make signoff` in one piece from a clean checkout of one commit with --release) has not been run; it takes about 4 hours 40 minutes at eight threads on this machine (synthesis to the change stage's extraction 2 h 32 min, the two closing changes about 37 and 27 min, final views, GDS and hand-off about 10 min, sign-off 40 min on eight jobs, the project's checks about 10 min)
+- release 1.0 (`make signoff` in one piece from a clean checkout of one commit with --release) has not been run; it takes about 4 hours 40 minutes at eight threads on this machine (synthesis to the change stage's extraction 2 h 32 min, the two closing changes about 37 and 27 min, final views, GDS and hand-off about 10 min, sign-off 40 min on eight jobs, the project's checks about 10 min); a clean clone's `make gds` at eight threads gave the pass's databases byte for byte through the change stage before it was stopped (runs/sixth_full_pass.rst, section Reproduction from a clean checkout)
 
 ## Tools
 

@@ -492,7 +492,8 @@ The LEF, the Liberty views and the data sheet name their generator and the
 pass they come from in their first lines. They are listed under [[rebuilt]] in
 the sign-off configuration, so the rebuilt check compares them with those of
 the rebuild, the Liberty figures within 1%; it passed in the pass of record's
-sign-off run. The views are
+sign-off run, and in the release 1.0 run, whose rebuild from a clean checkout
+gave views equal to the committed ones byte for byte. The views are
 handed over only when they all come from one such rebuild.
 
 The Liberty views are timing models extracted from the routed block with its

@@ -502,7 +502,9 @@ Open
 ----
 
 * Release 1.0, the ``make signoff`` run in one piece from a clean checkout
-  with sign-off's --release bars, has not been made on this pass.
+  with sign-off's --release bars, was not made within this record; it was made
+  later on commit a0f956f and gave this pass's databases and figures (Release
+  1.0 record).
 * The closing change's view after its buffering round puts a split net's
   whole extracted wire on the stub between the driver and the new buffer
   (-0.068 ns in the view, +0.066 ns after routing and extraction in the

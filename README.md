@@ -12,6 +12,38 @@ The same pass with one closing change (the sixth pass's first sign-off run) ende
 
 RTL freeze: the RTL is frozen at commit e2b3956, whose rtl/ is unchanged in every later commit. Coverage is 99.7% of lines and 98.5% of branches (signoff coverage check at commit 828e1f4, same RTL), against 90%, and runs in CI. A later RTL change needs a reason from a report, a review or a failing test.
 
+## Release 1.0
+
+Release 1.0 is the run of `make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` in one piece, in a fresh clone of commit a0f956f with an empty build folder, from 2026-12-22 02:08:00 to 06:24:36 UTC (4 h 16 min 36 s, eight threads for the flow, eight sign-off jobs, return code 0). Sign-off ended SIGNOFF PASS with its release bars: 31 checks passed, lock, rebuilt (5 of 5 views) and record (17 of 17, every figure equal to runs/signoff.csv) among them, and none open; the project's six checks all passed (runs/release_1_0.rst, runs/signoff_release_1_0.txt). The figures are those of the pass of record, the sixth full pass with the closing change run twice (scripts of commits 34bbe1b through the change stage and fab2c55 for the closing changes, final views and GDS; views and records committed in 7c0049a): every database of the run equals that pass's byte for byte, and its GDS differs only in date fields (strmcmp finds no layout difference).
+
+| target | limit | release 1.0 |
+| --- | --- | --- |
+| throughput, lookups per 1000 cycles | at least 1000 | 1000 |
+| request to result | at most 8 cycles | 6 |
+| RTL coverage | 90% of lines and of branches | 99.71% of lines, 98.51% of branches |
+| mutants caught | at least 85%, 70% in control logic | 29 of 30, 20 of 20 |
+| die area | at most 3,360,000 um2 | 3.3242e6 um2 |
+| setup at 8.47 ns, slow corner | met, at least +0.030 ns | +0.065604 ns (merged_victim_tag[4] to u_tracker.valid[12]) |
+| hold, both modes, three corners | met, at least +0.010 ns | +0.03225 ns at the worst (typical, shift, fsb0_dfr_agent[1]); fast +0.032672 ns; slow +0.11953 ns |
+| slew, capacitance, fanout | no pin over | none over in either mode at any corner |
+| hold cells | under 8% of standard-cell area | 0.85% (417 cells, 6,809.4 um2) |
+| clock skew and insertion | under 0.6 ns, at most 2.7 ns | core_clk 0.486 ns with the SRAM clock pins, insertion 1.978 ns at the slow corner |
+| scan shift | every chain shifts | 8 chains of 742 or 743 flops, 0 wrong bits with either clock late |
+| no unknown control output after reset | none | none in 847 samples, RTL and netlist |
+| static IR drop | at most 3% on each rail | 0.124% on VSS, 0.116% on VDD |
+| antenna, routing, DRC, LVS | clean, no waiver | pass (SRAMs as black boxes) |
+| hand-off read-back | port slacks within 20 ps | within 1.1 ps, 768 port paths a corner |
+| sign-off | SIGNOFF PASS, nothing open | SIGNOFF PASS with --release, signoff/pending empty |
+
+Closed in release 1.0: the RTL and its bench, coverage and mutants; synthesis to GDS at full size with setup, hold, electrical, antenna, IR, DRC and LVS met in both modes at three corners; the hold-closure report (runs/hold_closure.rst); the hand-off views committed in views/ and equal to the release's rebuild; the integration notes (doc/integration.rst); the project's own checks.
+
+Open in release 1.0, each left as it stands in the release:
+
+- the Liberty models carry no on-chip variation derate, because write_timing_model sets derates aside: with the block's 5% derates the inputs differ from the block's own timing by up to 0.209 ns in setup at the slow corner (read-back of the release); the chip applies its own derates at the top (doc/integration.rst, section Hand-off)
+- the closing change's own view after its buffering round is pessimistic on a split net (-0.068 ns in the view where routing and extraction gave +0.066 ns); the final extraction and sign-off judge the result, so the release's figures are not affected, but the stage can buffer more than needed
+- one mutant survives (29 of 30): it forces the corrected-error counter's clock-gate enable to 1, which is functionally equivalent and shows only in power
+- sign-off's drc did not check density nor run the kit's extra rules (its note for a release over 10,000 cells), and its equivalence and RTL checks compared with scan_en at 0 only; shift is covered by the project's scan-shift check
+
 ## Targets and results
 
 | target | limit | measured | run |
@@ -59,14 +91,14 @@ Closed:
 - the sixth full pass (runs/sixth_full_pass.rst): tie cells shared (1,445 in the final netlist, in place of 6,777), die 3,324,162 um2 within the goal; repair, global routing, the change stage, the closing change and the final views time func and shift at the three corners, each with its own bus-clock offsets, and shift hold went from +0.002 to +0.032 ns; the flow's final figures agree with sign-off's within 5 ps in every mode and corner; no pin over the flow's 1 ns slew target; the own typical-hold check's gap to sign-off (0.048 ns on this pass) traced to the kit's later revision of the cell Liberty, which the own checks now no longer read
 - the pass of record (runs/sixth_full_pass.rst, section The closing change run twice): the closing change runs a second time on the first one's routed database and its own extraction (`CLOSE=2`), which took setup from -0.019 to +0.0656 ns and left no load miss; SIGNOFF PASS in both modes at the three corners with signoff/pending empty, the project's checks all pass on it
 - the hand-off views of the pass of record committed in views/ (abstract LEF, the three Liberty models, the port timing data sheet) and listed under [[rebuilt]], which passed in its sign-off run; doc/integration.rst gives the port budgets as met from that data sheet
+- release 1.0 (section Release 1.0 above, runs/release_1_0.rst): `make signoff` with --release in one piece from a clean checkout of commit a0f956f, SIGNOFF PASS and the project's checks passing, with the pass of record's figures exactly
 - the hold-closure report (runs/hold_closure.rst, `make hold-closure`, generated on the pass of record) and the hand-off read-back (`make check-handoff-readback`: PASS on the pass of record, every compared port path within 1.1 ps without derates; `make check-handoff-readback-fails` fails on a model without the setup arc of fsb0_req_valid, seen on the sixth pass)
 
 Open:
 
 - the closing change's own view after its buffering round puts a split net's whole extracted wire on the stub between the driver and the new buffer (-0.068 ns in the view at the enable of u_tracker.g_entry[5]'s clock gate, +0.066 ns after routing and extraction in the second change; the stub is 0.8 fF routed). The view is pessimistic there, and the final extraction and sign-off judge; the stage does not yet drop a split net's stale parasitics
-- the hold-cell list of a stage that runs again in the same build folder keeps the names of its earlier run (three names in the pass of record's folder, which the hold-area check reports as not found); a build from an empty folder does not have them
+- the hold-cell list of a stage that runs again in the same build folder keeps the names of its earlier run (three names in the pass of record's folder, which the hold-area check reports as not found); a build from an empty folder does not have them (release 1.0: 355 of 355 listed found)
 - the Liberty models carry no on-chip variation derate (write_timing_model sets them aside): with the block's 5% derates applied to the model's arcs at the top, the inputs differ from the block's own timing by up to 0.209 ns in setup at the slow corner (doc/integration.rst, section Hand-off)
-- release 1.0 (`make signoff` in one piece from a clean checkout of one commit with --release) has not been run; it takes about 4 hours 40 minutes at eight threads on this machine (synthesis to the change stage's extraction 2 h 32 min, the two closing changes about 37 and 27 min, final views, GDS and hand-off about 10 min, sign-off 40 min on eight jobs, the project's checks about 10 min); a clean clone's `make gds` at eight threads gave the pass's databases byte for byte through the change stage before it was stopped (runs/sixth_full_pass.rst, section Reproduction from a clean checkout)
 
 ## Tools
 
@@ -98,7 +130,7 @@ The test command is `make test`, which `.ci/run` calls after installing pytest a
 | `make stitch`, `cts`, `repair`, `global_route`, `detail_route`, `final`, `gds` | the rest of the flow to GDS; `ECO=1` puts extraction (flow/extract.tcl) and the engineering-change stage `make eco` between routing and the final views, and leaves the antenna repair to that stage; `CLOSE=2` (the default with `ECO=1`) adds the extraction of the change stage's database (flow/extract_eco.tcl), the closing change `make close` (flow/eco_close.tcl), the extraction of its database and the closing change again on that extraction, `make close2`, from which the final views are taken; `CLOSE=1` stops after the first closing change |
 | `make handoff` | the views for chip integration in build/flow/handoff/: GDS, DEF, netlist, abstract LEF, and for each corner a Liberty timing model, the SPEF and the SDC of both modes, each timed in a session of its own corner as sign-off times it, the port timing data sheet and a SHA-256 manifest; `make views` copies the LEF, the three Liberty models and the data sheet into views/, which is committed from the pass of record and listed under [[rebuilt]] for sign-off's rebuilt check (six openroad sessions, 3 minutes on the pass of record's database at eight threads) |
 | `make check-hold-typical`, `check-hold-area`, `check-skew`, `check-xprop`, `check-scan-shift` | the project's own checks; `make checks-fail` shows each failing on a bad input |
-| `make signoff` | rebuilds from a clean checkout to GDS, runs the full sign-off and the project's checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. Run whole in a fresh clone of commit 7275cd2 (the third pass's scripts) with `THREADS=6`, beside other runs on this machine: synthesis to GDS in 3 hours 20 minutes and the whole command in 4 hours 35 minutes (sign-off about 70 minutes on six jobs, the project's checks 5); it gave the third pass's figures exactly, sign-off ended OPEN on slack and the skew check failed, as in the third pass. The fourth pass's stages, run one by one from the third pass's stitched database: the tree 5 minutes (two threads), the repair after it 7, global routing with its two repair rounds 31 (four threads), detailed routing 61, extraction 1, the change stage 33, the final views 2 and the GDS 14 seconds (eight threads, beside the clean rebuild); its sign-off run 70 minutes on eight jobs, most of it in drc, and the project's checks about 10 minutes. A fresh clone of commit a7ce442 (the fourth pass's scripts), `THREADS=6`, went from synthesis to GDS in 2 hours 12 minutes with the fourth pass's figures exactly; brought to commit 98a4eaf, `make gds` there ran only the extraction of the change stage's database, the closing change (48 minutes), the final views and the GDS, 52 minutes, with the fifth pass's figures exactly; at commit 458533e `make signoff` there rebuilt nothing, ran sign-off (SIGNOFF PASS) and the project's checks (all pass) in 66 minutes on six jobs, return code 0. From synthesis the command thus takes about 4 hours 10 minutes on six threads on this machine (2 h 12 min to the fourth pass's GDS, 52 min for the new stages, 66 min of sign-off and checks), run in three parts as the scripts were committed; it has not been run in one piece at a single commit. The fifth pass's closing change took 36 minutes on eight threads, its final views 3, its sign-off run 62 minutes on eight jobs. The sixth pass, `make gds` from an empty build folder on eight threads, ran from synthesis to the change stage's extraction in 2 hours 32 minutes, its closing change 37 minutes (the second run; the first stopped, runs/sixth_full_pass.rst), its final views and GDS 10, and its sign-off run 57 minutes on eight jobs; the pass of record's second closing change took 27 minutes, its final views and GDS 5 and its sign-off run 40 minutes on eight jobs (`SIGNOFF_JOBS`, apart from the flow's `THREADS`); with both modes at three corners the stages after the tree take about 7 minutes to load their six scenes |
+| `make signoff` | rebuilds from a clean checkout to GDS, runs the full sign-off and the project's checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. Run whole in a fresh clone of commit 7275cd2 (the third pass's scripts) with `THREADS=6`, beside other runs on this machine: synthesis to GDS in 3 hours 20 minutes and the whole command in 4 hours 35 minutes (sign-off about 70 minutes on six jobs, the project's checks 5); it gave the third pass's figures exactly, sign-off ended OPEN on slack and the skew check failed, as in the third pass. The fourth pass's stages, run one by one from the third pass's stitched database: the tree 5 minutes (two threads), the repair after it 7, global routing with its two repair rounds 31 (four threads), detailed routing 61, extraction 1, the change stage 33, the final views 2 and the GDS 14 seconds (eight threads, beside the clean rebuild); its sign-off run 70 minutes on eight jobs, most of it in drc, and the project's checks about 10 minutes. A fresh clone of commit a7ce442 (the fourth pass's scripts), `THREADS=6`, went from synthesis to GDS in 2 hours 12 minutes with the fourth pass's figures exactly; brought to commit 98a4eaf, `make gds` there ran only the extraction of the change stage's database, the closing change (48 minutes), the final views and the GDS, 52 minutes, with the fifth pass's figures exactly; at commit 458533e `make signoff` there rebuilt nothing, ran sign-off (SIGNOFF PASS) and the project's checks (all pass) in 66 minutes on six jobs, return code 0. From synthesis the command thus takes about 4 hours 10 minutes on six threads on this machine (2 h 12 min to the fourth pass's GDS, 52 min for the new stages, 66 min of sign-off and checks), run in three parts as the scripts were committed. Release 1.0 ran it in one piece at a single commit (a0f956f), in a fresh clone with an empty build folder, `THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`: 4 hours 16 minutes in all, synthesis to the change stage's extraction 2 h 29 min, the two closing changes 50 and 27 min, final views, GDS and hand-off 9 min, sign-off 17 min, the project's checks 5 min (runs/release_1_0.rst). The fifth pass's closing change took 36 minutes on eight threads, its final views 3, its sign-off run 62 minutes on eight jobs. The sixth pass, `make gds` from an empty build folder on eight threads, ran from synthesis to the change stage's extraction in 2 hours 32 minutes, its closing change 37 minutes (the second run; the first stopped, runs/sixth_full_pass.rst), its final views and GDS 10, and its sign-off run 57 minutes on eight jobs; the pass of record's second closing change took 27 minutes, its final views and GDS 5 and its sign-off run 40 minutes on eight jobs (`SIGNOFF_JOBS`, apart from the flow's `THREADS`); with both modes at three corners the stages after the tree take about 7 minutes to load their six scenes |
 
 Each flow stage depends on a content stamp of its inputs, so a fresh checkout redoes a stage only when what it reads has changed.
 

@@ -145,6 +145,18 @@ The project's checks in the same run:
 * hand-off read-back: 768 port paths a corner, top and block within 1.1 ps
   (limit 20 ps) without derates.
 
+Hold-closure report
+-------------------
+
+After the run, ``make hold-closure THREADS=1 HOLD_CLOSURE_JOBS=6 PASS_NAME="sixth
+full pass, closing change run twice"`` wrote runs/hold_closure.rst again from
+the release's final database (six OpenROAD sessions, 06:40 to 06:42 UTC). Its
+tables are the same as in the report from the pass of record's folder, line
+for line; only the header changed: the source folder, the date and times, and
+the hold-cell list, whose 355 names are all found (355 of 358 in the pass of
+record's folder, where a stage had run twice). The committed report is this
+one.
+
 Open
 ----
 

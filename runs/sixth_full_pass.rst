@@ -481,7 +481,9 @@ rule.
 runs/hold_closure.rst was generated again on this database (``make
 hold-closure FLOW_DIR=build/flow9e PASS_NAME="sixth full pass, closing change
 run twice"``, 22:05 to 22:07). Its worst hold is +0.032 ns, core_clk into
-fsb0_clk at typical, as above.
+fsb0_clk at typical, as above. The committed report was later written again
+from the release 1.0 database, with the same tables (Release 1.0 record,
+section Hold-closure report).
 
 Reproduction from a clean checkout
 ----------------------------------

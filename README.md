@@ -92,7 +92,7 @@ Closed:
 - the pass of record (runs/sixth_full_pass.rst, section The closing change run twice): the closing change runs a second time on the first one's routed database and its own extraction (`CLOSE=2`), which took setup from -0.019 to +0.0656 ns and left no load miss; SIGNOFF PASS in both modes at the three corners with signoff/pending empty, the project's checks all pass on it
 - the hand-off views of the pass of record committed in views/ (abstract LEF, the three Liberty models, the port timing data sheet) and listed under [[rebuilt]], which passed in its sign-off run; doc/integration.rst gives the port budgets as met from that data sheet
 - release 1.0 (section Release 1.0 above, runs/release_1_0.rst): `make signoff` with --release in one piece from a clean checkout of commit a0f956f, SIGNOFF PASS and the project's checks passing, with the pass of record's figures exactly
-- the hold-closure report (runs/hold_closure.rst, `make hold-closure`, generated on the pass of record) and the hand-off read-back (`make check-handoff-readback`: PASS on the pass of record, every compared port path within 1.1 ps without derates; `make check-handoff-readback-fails` fails on a model without the setup arc of fsb0_req_valid, seen on the sixth pass)
+- the hold-closure report (runs/hold_closure.rst, `make hold-closure`, generated on the pass of record and again on the release 1.0 database, with the same tables) and the hand-off read-back (`make check-handoff-readback`: PASS on the pass of record, every compared port path within 1.1 ps without derates; `make check-handoff-readback-fails` fails on a model without the setup arc of fsb0_req_valid, seen on the sixth pass)
 
 Open:
 

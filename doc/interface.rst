@@ -373,7 +373,7 @@ cycles; the count is not fixed.
 address  register              mode   function
 =======  ====================  =====  ===========================================
 0x00     ID                    RO     31:16 0x5346, 15:8 TRACKER_ENTRIES,
-                                      7:0 version 0x01
+                                      7:0 version 0x02
 0x04     WAY_ENABLE            RW     7:0 way enables, reset 0xFF
 0x08     TRACKER_LIMIT         RW     5:0 usable tracker entries, reset
                                       TRACKER_ENTRIES; a larger value is read
@@ -384,7 +384,8 @@ address  register              mode   function
                                       write clears it
 0x14     STATUS                mixed  0 uncorrectable error seen (write 1 to
                                       clear), 1 initialization sweep busy (RO),
-                                      13:8 tracker entries in use (RO)
+                                      2 corrected error seen (write 1 to
+                                      clear), 13:8 tracker entries in use (RO)
 =======  ====================  =====  ===========================================
 
 Other addresses read 0 and ignore writes. Bits 1:0 of reg_addr are ignored.
@@ -394,6 +395,20 @@ or EVICT.
 
 err_uncorrectable is the STATUS bit 0 flip-flop, so it rises right after edge 5
 of the lookup that counts the error. Reading a counter does not clear it.
+
+STATUS bit 2 is set by every lookup that adds to ECC_CORRECTED, also when the
+counter is saturated, so that one register shows both classes of error. The bit
+rises at edge 6 of that lookup, one edge after the counter reads the error. It
+is cleared by a write of 1 to STATUS bit 2 and by a core reset, and reads 0
+after reset. Reading STATUS, reading ECC_CORRECTED and writing ECC_CORRECTED
+leave it as it is. When a lookup that sets the bit and a write that clears it
+take effect at the same edge, the bit is set, so that no corrected error goes
+unseen. A write to STATUS clears bit 0 and bit 2 independently, each by its own
+data bit.
+
+Bit 2 of STATUS and version 0x02 in the ID register are new in release 1.1.
+Release 1.0 reads 0 in STATUS bit 2, ignores writes to it, and reads version
+0x01.
 
 Error protection
 ----------------

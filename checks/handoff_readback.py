@@ -20,6 +20,8 @@ parser.add_argument("--corners", default=",".join(CORNERS))
 parser.add_argument("--drop-arc", metavar="PORT",
                     help="read a copy of the first corner's Liberty model without the setup arc of PORT")
 parser.add_argument("--worst", type=int, default=10, help="disagreements listed per corner")
+parser.add_argument("--derated", action="store_true",
+                    help="compare with the block's derates, on the model's delay arcs in the top and not on its checks")
 args = parser.parse_args()
 
 handoff = Path(args.handoff)
@@ -198,6 +200,8 @@ derate = {}
 for corner in corners:
     block_sdc(handoff / f"khovsgol_sf_func_{corner}.sdc", work / f"block.{corner}.sdc")
     derate[corner] = derates(handoff / f"khovsgol_sf_func_{corner}.sdc")
+    if args.derated and derate[corner] == "1.0 1.0":
+        problems.append(f"khovsgol_sf_func_{corner}.sdc has no derates to compare with")
 if problems:
     fail("; ".join(problems))
 
@@ -292,6 +296,41 @@ def worst(rows, check):
     return max((row[0] for row in rows if row[2] == check and row[0] != float("inf")), default=float("nan"))
 
 
+# Both views with the block's derates. A model that gives more slack than
+# the block is optimistic; either way the limit is the same.
+def report_derated(corner, top, block):
+    rows, skipped = compare(top[0]["ocv"], block[0]["ocv"], block[1])
+    bare, _ = compare(top[0]["bare"], block[0]["bare"], block[1])
+    compared = [row for row in rows if row[0] != float("inf")]
+    bad = [row for row in rows if row[0] > LIMIT]
+    times = ", ".join(f"{view} {results[corner, view][1]:.0f} s" for view in ("top", "block"))
+    print(f"{corner}: {len(compared)} port paths compared with derates (sessions: {times})")
+    print(f"  {'port':24s} {'check':6s} {'clock':9s} {'top':>9s} {'block':>9s} {'differ':>9s}")
+    for difference, pin, check, end, above, below, note in rows[:args.worst]:
+        if note:
+            print(f"  {pin:24s} {check:6s} {end:9s} {'-' if above is None else f'{above:.3f}':>9s} "
+                  f"{'-' if below is None else f'{below:.3f}':>9s} {'':9s} {note}")
+        else:
+            side = "optimistic" if above > below else "pessimistic"
+            print(f"  {pin:24s} {check:6s} {end:9s} {above:9.3f} {below:9.3f} {difference * 1000:6.1f} ps"
+                  f"  {side}{', over limit' if difference > LIMIT else ''}")
+    reasons = {}
+    for pin, check, reason in skipped:
+        reasons.setdefault(reason, set()).add(pin)
+    for reason, names in sorted(reasons.items()):
+        names = sorted(names)
+        print(f"  not compared, {reason}: {len(names)} ports ({' '.join(names[:5])}{' ...' if len(names) > 5 else ''})")
+    print(f"  without derates in either view, the views differ by up to {worst(bare, 'setup') * 1000:.1f} ps "
+          f"in setup and {worst(bare, 'hold') * 1000:.1f} ps in hold")
+    figures = []
+    for check in ("setup", "hold"):
+        for side, sign in (("optimistic", 1), ("pessimistic", -1)):
+            share = [sign * (row[4] - row[5]) for row in compared if row[2] == check]
+            figures.append(f"{check} {side} {max([0.0] + share) * 1000:.1f} ps")
+    summary.append(f"{corner}: worst {', '.join(figures)}, {len(bad)} failing")
+    return bool(bad) or not compared
+
+
 failed = False
 summary = []
 for corner in corners:
@@ -308,6 +347,9 @@ for corner in corners:
     if isinstance(top, str) or isinstance(block, str):
         print(f"{corner}: {top if isinstance(top, str) else block}")
         failed = True
+        continue
+    if args.derated:
+        failed |= report_derated(corner, top, block)
         continue
 
     rows, skipped = compare(top[0]["bare"], block[0]["bare"], block[1])
@@ -339,8 +381,13 @@ for corner in corners:
     summary.append(f"{corner}: worst setup {worst(rows, 'setup') * 1000:.1f} ps, hold {worst(rows, 'hold') * 1000:.1f} ps"
                    f", {len(bad)} failing")
 
-print(f"limit: top and block slack of every port path within {LIMIT * 1000:.0f} ps, both without derates")
+if args.derated:
+    print(f"limit: top and block slack of every port path within {LIMIT * 1000:.0f} ps, both with the block's "
+          f"derates, in the top on the model's delay arcs and not on its checks")
+else:
+    print(f"limit: top and block slack of every port path within {LIMIT * 1000:.0f} ps, both without derates")
 for line in summary:
     print(line)
-print(f"check-handoff-readback: {'FAIL' if failed else 'PASS'} on {handoff}")
+name = "check-handoff-readback-derated" if args.derated else "check-handoff-readback"
+print(f"{name}: {'FAIL' if failed else 'PASS'} on {handoff}")
 sys.exit(1 if failed else 0)

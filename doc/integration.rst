@@ -504,19 +504,22 @@ each clock pin.
 The shift mode has no model and is covered by the block's own sign-off and its
 SDC.
 
-The models carry no on-chip variation derate, because write_timing_model sets
-the derates aside. The chip applies its own derates at the top level, to the
-model's arcs as a whole, and that does not reproduce the block's own timing
-under its 5% derates. This is an open weakness of the hand-off. The read-back
-(``make check-handoff-readback``) builds a top level from the LEF and each
-corner's model, with a register on every port, and compares the slack of every
-port path with the block's own timing on the routed database. On the pass of
+The models of release 1.0 carry no on-chip variation derate, because
+write_timing_model sets the derates aside. The chip applies its own derates at
+the top level, to the model's arcs as a whole, and that does not reproduce the
+block's own timing under its 5% derates. This is an open weakness of release
+1.0's hand-off, which the derated models of release 1.1 address (section
+Derated models). The read-back (``make check-handoff-readback``) builds a top
+level from the LEF and each corner's model, with a register on every port, and
+compares the slack of every port path with the block's own timing on the routed
+database. On the pass of
 record, with derates off in both views, the 768 port paths of each corner
 agree within 1.1 ps. With the block's 5% derates in both views, applied at the
 top to the model's arcs, the outputs still agree within 1.1 ps, but the
 block's own figures for its inputs differ from the model by up to 0.209 ns in
 setup and 0.157 ns in hold at the slow corner (0.086 and 0.069 ns at the fast
-corner).
+corner). The model is the optimistic side of every such difference, because
+its setup and hold leave out the derates.
 
 The read-back times the func mode only and leaves out 42 ports:
 
@@ -525,3 +528,126 @@ The read-back times the func mode only and leaves out 42 ports:
 - scan_en, which a case setting holds constant
 - the inputs with no load inside the block (29 bits of mem_cpl_addr, reg_addr
   and reg_wdata).
+
+Derated models
+--------------
+
+The Liberty models of release 1.1 carry the block's derates (0.95 early and
+1.05 late on its cell and net delays) in their setup and hold. Each setup is
+measured with the data late and the clock early inside the block, and each hold
+with the data early and the clock late. The clock-to-output arcs are written
+without derates, as in release 1.0, because the block's derate scales the whole
+path from the clock pin to the output and the chip's derate on the arc does the
+same. The comment line of each model names flow/handoff_derated.tcl and says
+that its setup and hold carry the block's derates. The LEF, SDC, SPEF, GDS,
+DEF and netlist are those of ``make handoff``, the LEF with the new generator
+in its first line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - arc of the model
+     - derate applied by the chip
+   * - clock-to-output (rising_edge)
+     - 0.95 early and 1.05 late, as a cell delay on the block's instance
+   * - setup and hold
+     - none
+   * - insertion delay of a clock pin
+     - none, the arc is not timed
+
+In SDC this reads as follows, with the instance named u_sf:
+
+.. code-block:: tcl
+
+   set_timing_derate -early 0.95 -cell_delay [get_cells u_sf]
+   set_timing_derate -late 1.05 -cell_delay [get_cells u_sf]
+
+A derate of the instance other than these moves the clock-to-output delays in
+proportion, and a smaller one makes the outputs optimistic. A check derate
+(-cell_check) of the chip must not reach the block's instance, because the
+derates are already in the model's setup and hold. The chip's nets up to the
+block's pins take the chip's own derates.
+
+``make handoff-derated`` writes the views into FLOW_DIR/handoff from the final
+database and its SPEF, GDS, DEF and netlist, and then the data sheet from the
+derated models, so that the data sheet's setup and hold carry the derates too.
+write_timing_model gives the same model with the block's derates, without them
+and with 10% derates on cell delays, net delays and cell checks, so the derates
+are added afterwards. flow/handoff_derated.tcl writes the model as in release 1.0. A
+second session (flow/handoff_margins.tcl) reads the corner's hand-off SDC
+without its port delays and loads, launches every input from an ideal clock and
+measures the worst setup and hold of each input against each clock, first
+without derates and then with the block's own (constraints/ocv.sdc).
+flow/derate_model.py checks that every margin without derates equals the
+model's figure within 1 ps and adds the difference to the figure. In the
+derated hand-off of the release 1.0 database every figure was raised, by the
+following amounts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - corner
+     - setup raised by
+     - hold raised by
+   * - slow
+     - 0.051 to 0.210 ns
+     - 0.051 to 0.160 ns
+   * - typical
+     - 0.032 to 0.130 ns
+     - 0.032 to 0.103 ns
+   * - fast
+     - 0.022 to 0.086 ns
+     - 0.022 to 0.071 ns
+
+``make check-handoff-readback-derated`` runs the read-back with the block's
+derates in both views, those of the hand-off SDC on the block and those of the
+table above on the model in the top. A port path passes when the two slacks
+agree within 20 ps, and a model with more slack than the block by more than
+20 ps fails. ``make check-handoff-readback-derated-fails`` reads release 1.0's
+models in the same way at the slow corner and must find fsb1_snp_ready
+optimistic beyond the limit. READBACK_HANDOFF and READBACK_FLOW name the views
+and the database that are compared. The figures below come from the derated
+read-back on the release 1.0 database, with the derated models written from
+it. The 768 port paths of each corner were compared, with the ports left out
+that are listed above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - corner
+     - setup, model optimistic
+     - setup, model pessimistic
+     - hold, model optimistic
+     - hold, model pessimistic
+   * - slow
+     - 0.8 ps
+     - 0.2 ps
+     - 0.3 ps
+     - 0.5 ps
+   * - typical
+     - 0.9 ps
+     - 0.2 ps
+     - 0.1 ps
+     - 0.8 ps
+   * - fast
+     - 1.1 ps
+     - 0.1 ps
+     - 0.1 ps
+     - 1.0 ps
+
+The inputs agree within 0.01 ps. The residual lies in the outputs, whose
+clock-to-output arcs the chip derates as a whole, and goes both ways by up to
+1.1 ps. It is as large as without derates, where release 1.0's models agree
+within 1.1 ps too, and its largest optimistic part is in the setup of
+err_uncorrectable. In the failing case, release 1.0's models have 410 of the
+768 port paths of the slow corner over the limit, every one of them optimistic, by
+up to 209.5 ps in setup and 157.4 ps in hold.
+
+With four threads the derated views of the release 1.0 database took 9 min.
+The func session of a corner took 2 to 3 min, of which the margin session took
+70 to 80 s, and the shift session took under 1 min. The derated read-back took 2 min
+for the three corners, run side by side with one thread each, and its failing
+case 2 min for the slow corner.

@@ -5,7 +5,8 @@ import argparse
 import re
 import sys
 
-# the model's figures are rounded to 10 fs, its margins measured again
+# The model rounds to 10 fs. A larger gap from the margin measured again
+# means the two sessions timed the inputs differently.
 MATCH = 0.001
 CHECKS = {"setup_rising": ("^", "max"), "hold_rising": ("^", "min"),
           "setup_falling": ("v", "max"), "hold_falling": ("v", "min")}

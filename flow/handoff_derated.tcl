@@ -33,6 +33,14 @@ proc rewrite {path pattern replacement} {
     close $file
 }
 
+# a link is followed, so that a flow folder of links still gives real views
+proc copy_view {from to} {
+    while {[file type $from] eq "link"} {
+        set from [file join [file dirname $from] [file readlink $from]]
+    }
+    file copy -force $from $to
+}
+
 write_sdc -no_timestamp -digits 4 $out/khovsgol_sf_${mode}_$corner.sdc
 
 # The model is written without derates, because write_timing_model sets
@@ -44,18 +52,23 @@ if {$mode eq "func"} {
     set model $flow/handoff_derated_$corner.lib
     set margins $flow/handoff_derated_$corner.margins
     write_timing_model -library_name khovsgol_sf_$corner -cell_name khovsgol_sf $model
-    exec openroad -no_init -no_splash -exit -log $flow/handoff_margins_$corner.log \
-        flow/handoff_margins.tcl > /dev/null
-    puts [exec python3 flow/derate_model.py --model $model --margins $margins \
-        --comment "$origin, with the block's derates in its setup and hold" \
-        --out $out/khovsgol_sf_$corner.lib]
-    file copy -force $flow/final.$corner.spef $out/khovsgol_sf_$corner.spef
+    if {[catch {exec openroad -no_init -no_splash -exit -log $flow/handoff_margins_$corner.log \
+                    flow/handoff_margins.tcl > /dev/null} message]} {
+        utl::error FLW 111 "margin session failed, see $flow/handoff_margins_$corner.log: $message"
+    }
+    if {[catch {exec python3 flow/derate_model.py --model $model --margins $margins \
+                    --comment "$origin, with the block's derates in its setup and hold" \
+                    --out $out/khovsgol_sf_$corner.lib} message]} {
+        utl::error FLW 112 $message
+    }
+    utl::info FLW 113 $message
+    copy_view $flow/final.$corner.spef $out/khovsgol_sf_$corner.spef
 }
 
 if {$mode eq "func" && $corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/khovsgol_sf.lef
     rewrite $out/khovsgol_sf.lef {^(VERSION .*)$} "# $origin\n\\1"
-    file copy -force $flow/final.gds $out/khovsgol_sf.gds
-    file copy -force $flow/final.v $out/khovsgol_sf.v
-    file copy -force $flow/final.def $out/khovsgol_sf.def
+    copy_view $flow/final.gds $out/khovsgol_sf.gds
+    copy_view $flow/final.v $out/khovsgol_sf.v
+    copy_view $flow/final.def $out/khovsgol_sf.def
 }

@@ -53,6 +53,19 @@ foreach port [all_inputs] {
 # registers of each clock edge, against the clock pin. The clock's source
 # latency is left out because the chip adds its own at the pin.
 proc write_margins {label} {
+    # a path end lasts only until the next search, so the clock pins are read first
+    find_timing_paths -path_delay max
+    set sources {}
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        if {$name eq "model_inputs"} continue
+        set pin [sta::get_port_pin [get_ports $name]]
+        foreach side {min max} {
+            foreach rf {rise fall} {
+                dict set sources $name $side $rf [get_property $pin arrival_${side}_$rf]
+            }
+        }
+    }
     foreach port $::inputs {
         foreach edge {rise fall} {
             set worst {}
@@ -64,8 +77,7 @@ proc write_margins {label} {
                 set side [$end min_max]
                 set clock_side [expr {$side eq "max" ? "min" : "max"}]
                 set clock_rf [expr {[$clock_edge transition] eq "^" ? "rise" : "fall"}]
-                set source [expr {[get_property [sta::get_port_pin [get_ports $clock]] \
-                                       arrival_${clock_side}_$clock_rf] - [$clock_edge time] * 1e9}]
+                set source [expr {[dict get $sources $clock $clock_side $clock_rf] - [$clock_edge time] * 1e9}]
                 set data [expr {[[$end path] arrival] * 1e9}]
                 set latency [expr {[$end target_clk_delay] * 1e9 - $source}]
                 set check [expr {[$end margin] * 1e9}]

@@ -196,10 +196,24 @@ SIGNOFF_CHECKS := check-hold-typical check-hold-area check-skew check-xprop chec
 SIGNOFF_FLAGS ?=
 # sign-off's parallel jobs, set apart from the flow's pinned THREADS
 SIGNOFF_JOBS ?= 8
-signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(FLOW_DIR)/handoff/manifest.sha256
+
+# Release 1.0 and then release 1.1, the ECO on release 1.0's database: each
+# configuration's sign-off run and the project's checks on each database.
+# Release 1.1's models carry the block's derates, so its read-back runs with
+# derates on.
+ECO1_CHECK_VARS = CHECK_DB=build/eco1/flow/final.odb CHECK_NETLIST=build/eco1/flow/final.v \
+	XPROP_NETLIST=build/eco1/flow/synth.v XPROP_RTL=build/eco1/src/rtl \
+	HOLD_CELL_LIST=build/eco1/flow/hold_cells.txt READBACK_HANDOFF=build/eco1/flow/handoff \
+	READBACK_FLOW=build/eco1/flow CHECKS_BUILD=build/checks/eco1
+ECO1_SIGNOFF_CHECKS := check-hold-typical check-hold-area check-skew check-xprop check-scan-shift \
+	check-handoff-readback-derated
+signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(FLOW_DIR)/handoff/manifest.sha256 \
+	    build/eco1/flow/synth.v build/eco1/flow/final.gds build/eco1/flow/final.v build/eco1/flow/handoff/manifest.sha256
 	status=0; \
 	signoff run signoff/khovsgol_sf.toml -j $(SIGNOFF_JOBS) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
+	signoff run signoff/khovsgol_sf_eco1.toml -j $(SIGNOFF_JOBS) --out build/signoff/eco1 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k $(ECO1_SIGNOFF_CHECKS) $(ECO1_CHECK_VARS) || status=1; \
 	exit $$status
 
 image: runs/placed.png

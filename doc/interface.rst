@@ -400,11 +400,11 @@ STATUS bit 2 is set by every lookup that adds to ECC_CORRECTED, also when the
 counter is saturated, so that one register shows both classes of error. The bit
 rises at edge 6 of that lookup, one edge after the counter reads the error. It
 is cleared by a write of 1 to STATUS bit 2 and by a core reset, and reads 0
-after reset. Reading STATUS, reading ECC_CORRECTED and writing ECC_CORRECTED
-leave it as it is. When a lookup that sets the bit and a write that clears it
-take effect at the same edge, the bit is set, so that no corrected error goes
-unseen. A write to STATUS clears bit 0 and bit 2 independently, each by its own
-data bit.
+after a core reset. A register-port reset alone leaves it as it is. Reading
+STATUS, reading ECC_CORRECTED and writing ECC_CORRECTED leave it as it is. When
+a lookup that sets the bit and a write that clears it take effect at the same
+edge, the bit is set, so that no corrected error goes unseen. A write to STATUS
+clears bit 0 and bit 2 independently, each by its own data bit.
 
 Bit 2 of STATUS and version 0x02 in the ID register are new in release 1.1.
 Release 1.0 reads 0 in STATUS bit 2, ignores writes to it, and reads version
@@ -585,7 +585,8 @@ two buses' snoops, defer replies, results       independent, order between buses
 bus reset in mid-traffic                        see Resets; first request after ready rises is
                                                 handled normally
 core reset in mid-traffic                       see Resets; nothing before it has a result
-register access during traffic                  register writes take effect at a core edge
-                                                between lookups; the order against lookups is
-                                                free
+register access during traffic                  a register write takes effect at one core
+                                                edge, which may be the edge at which a lookup
+                                                updates a counter or STATUS; the order against
+                                                lookups is free
 ==============================================  ===============================================

@@ -179,6 +179,36 @@ set status_seen [net eco1_status_seen]
 cell sg13g2_and3_1 eco1_status_seen_and [list A $word_status B $seen C $live X $status_seen]
 cell sg13g2_or2_1 eco1_rdata_2_or [list A $old B $status_seen X $new]
 
+proc clock_trace {net} {
+    set gated 0
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+            return [list [[lindex [$net getBTerms] 0] getName] $gated]
+        }
+        set driver [[$net getFirstOutput] getInst]
+        if {[string match *lgcp* [[$driver getMaster] getName]]} {
+            set gated 1
+        }
+        set input ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+                set pin [[$iterm getMTerm] getName]
+                if {$pin in {A CLK}} {
+                    set input $iterm
+                }
+            }
+        }
+        if {$input eq ""} {
+            return [list "" $gated]
+        }
+        set net [$input getNet]
+    }
+    return [list "" $gated]
+}
+proc clock_root {inst} {
+    lindex [clock_trace [[$inst findITerm CLK] getNet]] 0
+}
+
 # The new register, a scan flop like every other, on the free-running core
 # clock (as err_uncorrectable): the leaf net of core_clk nearest the anchor
 # that has room under the fanout limit of 8.
@@ -188,7 +218,7 @@ set best 1e18
 foreach net [$block getNets] {
     if {![string match clknet_leaf_*_core_clk_* [$net getName]]} continue
     set sinks [expr {[llength [$net getITerms]] - 1}]
-    if {$sinks >= $limit} continue
+    if {$sinks >= $limit || [clock_trace $net] ne {core_clk 0}} continue
     set here [distance [centre [[$net getFirstOutput] getInst]] $anchor]
     if {$here < $best} {
         set best $here
@@ -222,29 +252,6 @@ if {$tie eq ""} {
 # Stitched into the chain after the core_clk scan flop nearest the anchor
 # whose output feeds the scan input of one other core_clk flop: the chain
 # then runs previous, corrected_seen, next, and is one flop longer.
-proc clock_root {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    while {$net ne "NULL"} {
-        if {[llength [$net getBTerms]]} {
-            return [[lindex [$net getBTerms] 0] getName]
-        }
-        set driver [[$net getFirstOutput] getInst]
-        set input ""
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-                set pin [[$iterm getMTerm] getName]
-                if {$pin in {A CLK}} {
-                    set input $iterm
-                }
-            }
-        }
-        if {$input eq ""} {
-            return ""
-        }
-        set net [$input getNet]
-    }
-    return ""
-}
 set previous ""
 set best 1e18
 foreach inst [$block getInsts] {
@@ -320,7 +327,7 @@ set rerouted {}
 foreach inst $added {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
         dict set rerouted [$net getName] $net
     }
 }

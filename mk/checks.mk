@@ -4,6 +4,7 @@ CHECK_OPENROAD := openroad -no_init -no_splash -exit
 CHECK_DB ?= $(FLOW_DIR)/final.odb
 CHECK_NETLIST ?= $(FLOW_DIR)/final.v
 XPROP_NETLIST ?= $(FLOW_DIR)/synth.v
+XPROP_RTL ?= rtl
 UNREPAIRED_DB ?= $(FLOW_DIR)/cts.odb
 
 # repair_timing -hold names every cell it adds hold<number>, and the flow
@@ -27,7 +28,7 @@ check-skew: $(CHECK_DB)
 	python3 checks/skew.py $(CHECK_DB) --work $(CHECKS_BUILD)/skew
 
 check-xprop: $(RTL_FILES) $(XPROP_NETLIST)
-	python3 checks/xprop.py --rtl rtl --netlist $(XPROP_NETLIST) --work $(CHECKS_BUILD)/xprop
+	python3 checks/xprop.py --rtl $(XPROP_RTL) --netlist $(XPROP_NETLIST) --work $(CHECKS_BUILD)/xprop
 
 check-scan-shift: $(CHECK_NETLIST)
 	python3 checks/scan_shift.py $(CHECK_NETLIST) --work $(CHECKS_BUILD)/scan_shift

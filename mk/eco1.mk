@@ -64,3 +64,68 @@ $(ECO1_FLOW)/synth.v: $(ECO1_SRC)/sources.sha flow/synth.tcl flow/abc_delay.scri
 	mkdir -p $(ECO1_FLOW)
 	FLOW_DIR=$(ECO1_FLOW) RTL_FILES="$(ECO1_RTL)" yosys -q -l $(ECO1_FLOW)/synth.log -c flow/synth.tcl
 	cat $(ECO1_FLOW)/synth_cells.txt
+
+# The ECO on release 1.0's final database (FLOW_DIR), stage by stage in
+# ECO1_FLOW: the hand edit (eco/edit.tcl), its extraction, repair of what it
+# left short (eco/repair.tcl), then the release's own final, GDS and
+# hand-off steps with derated models. Each stage hangs on a digest of its
+# scripts, as the release's stages do.
+ECO1_INPUTS_edited := eco/edit.tcl flow/views.tcl $(COMMON)
+ECO1_INPUTS_editedspef := flow/extract_eco.tcl $(COMMON)
+ECO1_INPUTS_repaired := eco/repair.tcl flow/views.tcl $(COMMON)
+ECO1_INPUTS_final := flow/final.tcl flow/clock_report.tcl flow/views.tcl $(COMMON)
+ECO1_INPUTS_gds := flow/stream_gds.py
+ECO1_INPUTS_handoff := flow/handoff_derated.tcl flow/handoff_margins.tcl flow/derate_model.py flow/datasheet.py \
+	mk/handoff_derated.mk $(COMMON)
+ECO1_HANDOFF_PASS := release 1.1 engineering change (make eco1) on the release 1.0 database
+ECO1_ENV := FLOW_DIR=$(ECO1_FLOW)
+
+$(ECO1_FLOW)/%.inputs.sha: FORCE
+	@mkdir -p $(ECO1_FLOW)
+	@{ echo $(DESIGN) $(TRACKER_ENTRIES); sha256sum $(ECO1_INPUTS_$*); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# the stage's own lines and warnings on the terminal: (script, log)
+define eco1_openroad
+$(ECO1_ENV) $(OPENROAD) -log $(ECO1_FLOW)/$(2).log $(1) > /dev/null || { tail -20 $(ECO1_FLOW)/$(2).log; exit 1; }
+grep -E '^\[(INFO FLW|WARNING|ERROR)' $(ECO1_FLOW)/$(2).log | head -40 || true
+endef
+
+.PHONY: eco1 eco1-edit eco1-final eco1-gds eco1-handoff eco1-views
+eco1-edit: $(ECO1_FLOW)/edited.odb
+eco1-final: $(ECO1_FLOW)/final.odb
+eco1-gds: $(ECO1_FLOW)/final.gds
+eco1-handoff eco1: $(ECO1_FLOW)/handoff/manifest.sha256
+
+$(ECO1_FLOW)/edited.odb: $(FLOW_DIR)/final.odb $(ECO1_FLOW)/edited.inputs.sha
+	ECO1_START=$(FLOW_DIR)/final.odb $(call eco1_openroad,eco/edit.tcl,edit)
+
+$(ECO1_FLOW)/edited.spef: $(ECO1_FLOW)/edited.odb $(ECO1_FLOW)/editedspef.inputs.sha
+	EXTRACT_FROM=edited $(call eco1_openroad,flow/extract_eco.tcl,extract_edited)
+
+# hold cells of the release, to which the repair adds its own
+$(ECO1_FLOW)/eco_repaired.odb: $(ECO1_FLOW)/edited.odb $(ECO1_FLOW)/edited.spef $(ECO1_FLOW)/repaired.inputs.sha
+	cp $(FLOW_DIR)/hold_cells.txt $(ECO1_FLOW)/hold_cells.txt
+	$(call eco1_openroad,eco/repair.tcl,repair)
+	cat $(ECO1_FLOW)/eco_repaired_timing.txt
+
+$(ECO1_FLOW)/final.odb: $(ECO1_FLOW)/eco_repaired.odb $(ECO1_FLOW)/final.inputs.sha
+	FINAL_DB=eco_repaired $(call eco1_openroad,flow/final.tcl,final)
+	cat $(ECO1_FLOW)/final_timing.txt
+
+$(ECO1_FLOW)/final.v $(ECO1_FLOW)/final.def: $(ECO1_FLOW)/final.odb ;
+
+$(ECO1_FLOW)/final.gds: $(ECO1_FLOW)/final.odb $(ECO1_FLOW)/gds.inputs.sha
+	klayout -zz -r flow/stream_gds.py -rd def_file=$(ECO1_FLOW)/final.def -rd gds=$@ \
+	    -rd platform=$(PLATFORM_DIR) -rd sram=$(SRAM_DIR) > $(ECO1_FLOW)/stream_gds.log 2>&1 \
+	    || { tail -20 $(ECO1_FLOW)/stream_gds.log; exit 1; }
+	tail -3 $(ECO1_FLOW)/stream_gds.log
+
+$(ECO1_FLOW)/handoff/manifest.sha256: $(ECO1_FLOW)/final.gds $(ECO1_FLOW)/handoff.inputs.sha
+	$(MAKE) handoff-derated FLOW_DIR=$(ECO1_FLOW) HANDOFF_PASS="$(ECO1_HANDOFF_PASS)"
+
+# release 1.1's committed views, apart from release 1.0's
+ECO1_VIEWS := views/release_1_1
+eco1-views: $(ECO1_FLOW)/handoff/manifest.sha256
+	mkdir -p $(ECO1_VIEWS)
+	for file in $(VIEW_FILES); do cp $(ECO1_FLOW)/handoff/$$file $(ECO1_VIEWS)/$$file; done

@@ -11,6 +11,7 @@ handoff-derated:
 	done; done
 	grep -h 'values moved' $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_DIR)/handoff_derated_func_$(corner).log)
 	python3 flow/datasheet.py --pass-name "$(HANDOFF_PASS), setup and hold with the block's derates" \
+	    --target 'make handoff-derated' \
 	    --out $(FLOW_DIR)/handoff/$(DESIGN)_datasheet.txt \
 	    $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(FLOW_DIR)/handoff/$(DESIGN)_$(corner).lib)
 	cd $(FLOW_DIR)/handoff && sha256sum $(DESIGN).* $(DESIGN)_* > manifest.sha256

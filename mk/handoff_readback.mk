@@ -20,7 +20,7 @@ check-handoff-readback-fails:
 # The same read-back with the block's derates in both views, as the chip
 # reads the models of release 1.1. Release 1.0's models carry no derate,
 # and the failing run reads them with derates on.
-READBACK_RELEASE10 ?= build/flow9e
+READBACK_RELEASE10 ?= $(FLOW_DIR)
 READBACK_OPTIMISTIC_PORT ?= fsb1_snp_ready
 
 .PHONY: check-handoff-readback-derated check-handoff-readback-derated-fails

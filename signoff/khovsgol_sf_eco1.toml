@@ -141,3 +141,32 @@ reason = "held stable while the synchronized request or acknowledge level is hig
 # the kit's extra rules, which a release of over 10,000 cells leaves out
 [decks]
 extra_rules = true
+
+# Release 1.1 is an engineering change on release 1.0's final database: no
+# port, pin, outline, placed cell or clock tree cell of the start may change
+[frozen]
+start = "build/flow/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_regfile.corrected_seen*"]
+reason = "the new STATUS bit's register is a new sink of a core_clk leaf of the tree"
+
+# bounds derived from the patch's synthesis in the ECO's record (runs/eco1.rst)
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 52
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 10
+
+[[goal]]
+figure = "nets_rerouted"
+max = 130

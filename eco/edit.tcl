@@ -15,7 +15,10 @@ read_corner_libraries
 read_db $start
 set_cell_use
 set block [ord::get_db_block]
-set before [llength [$block getInsts]]
+set start_cells {}
+foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] 1
+}
 
 remove_fillers
 global_route -start_incremental
@@ -48,28 +51,47 @@ proc distance {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
+# loads of a net, against Liberty's fanout limit of 8
+set fanout_limit 8
+proc loads {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
 # A register's output and every copy of it behind plain buffers: the copy
-# whose driver lies nearest the given point serves the new loads, so that the
-# new logic adds no long wire to a net that fans out across the core.
+# with room for one more load whose driver lies nearest the given point
+# serves the new loads, so that the new logic adds no long wire to a net that
+# fans out across the core.
 proc nearest_copy {net point} {
-    set best $net
-    set best_distance [distance [centre [[$net getFirstOutput] getInst]] $point]
+    set best ""
+    set best_distance 1e18
     set queue [list $net]
     while {[llength $queue]} {
         set queue [lassign $queue current]
+        if {[loads $current] < $::fanout_limit} {
+            set here [distance [centre [[$current getFirstOutput] getInst]] $point]
+            if {$here < $best_distance} {
+                set best $current
+                set best_distance $here
+            }
+        }
         foreach iterm [$current getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
             set copy [[$inst findITerm X] getNet]
-            if {$copy eq "NULL"} continue
-            lappend queue $copy
-            set here [distance [centre $inst] $point]
-            if {$here < $best_distance} {
-                set best $copy
-                set best_distance $here
+            if {$copy ne "NULL"} {
+                lappend queue $copy
             }
         }
+    }
+    if {$best eq ""} {
+        utl::error FLW 134 "[$net getName] and every buffered copy of it are at the fanout limit"
     }
     return $best
 }
@@ -102,11 +124,11 @@ foreach bit {2 3 4 5 6 7} {
 }
 set write_enable [copy_of {cfg_we$_DFFE_PP_}]
 set write_bit [copy_of {cfg_wdata[2]$_DFFE_PP_}]
-set acknowledge [output_net [register {core_ack_level$_SDFF_PN0_}]]
-set request [output_net [register {u_regfile.req_sync$_DFF_P_}]]
+set acknowledge [copy_of {core_ack_level$_SDFF_PN0_}]
+set request [copy_of {u_regfile.req_sync$_DFF_P_}]
 set update_valid [copy_of {g_queue[0].u_defer.commit$_SDFF_PN0_}]
 foreach bit {0 1 2 3} {
-    set found($bit) [output_net [register "u_decision.corrected_found_q\[$bit\]\$_DFF_P_"]]
+    set found($bit) [copy_of "u_decision.corrected_found_q\[$bit\]\$_DFF_P_"]
 }
 
 set added {}
@@ -212,7 +234,7 @@ proc clock_root {inst} {
 # The new register, a scan flop like every other, on the free-running core
 # clock (as err_uncorrectable): the leaf net of core_clk nearest the anchor
 # that has room under the fanout limit of 8.
-set limit 8
+set limit $fanout_limit
 set clock_net ""
 set best 1e18
 foreach net [$block getNets] {
@@ -265,7 +287,7 @@ foreach inst [$block getInsts] {
             lappend scan_loads $iterm
         }
     }
-    if {[llength $scan_loads] != 1} continue
+    if {[llength $scan_loads] != 1 || [loads [[$inst findITerm SCE] getNet]] >= $fanout_limit} continue
     set following [[lindex $scan_loads 0] getInst]
     if {[clock_root $inst] ne "core_clk" || [clock_root $following] ne "core_clk"} continue
     set best $here
@@ -306,6 +328,34 @@ foreach inst $added {
     $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
     $inst setPlacementStatus PLACED
 }
+# Hold of the new paths, before routing: nets that were there are timed on
+# release 1.0's extraction, new ones on placement estimates. The new scan
+# flop sits on another leaf than the flop ahead of it, and a trial of this
+# edit on the routed database read -0.068 ns of hold at the fast corner
+# after routing. Only endpoints below the flow's 0.03 ns are repaired, and
+# release 1.0 has none.
+file copy -force $::env(ECO1_START_SPEF) $eco/start.spef
+read_constraints_after_parasitics $eco/start.spef
+estimate_parasitics -placement
+read_corner_spef $eco/start.spef
+utl::redirectFileBegin $eco/edit_timing.txt
+puts "edited, release 1.0's parasitics and estimates for new nets"
+report_slack_by_scene
+repair_hold -hold_margin 0.03 -max_buffer_percent 8
+puts "hold repaired"
+report_slack_by_scene
+utl::redirectFileEnd
+
+# hold cells join the new cells and the list that the hold-area check reads
+file copy -force $::env(ECO1_HOLD_LIST) $eco/edit_hold_cells.txt
+set hold_file [open $eco/edit_hold_cells.txt a]
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] || $inst in $added} continue
+    lappend added $inst
+    puts $hold_file "[$inst getName] [[$inst getMaster] getName]"
+}
+close $hold_file
+
 set locked {}
 foreach inst [$block getInsts] {
     if {$inst in $added} continue

@@ -1,4 +1,5 @@
 # klayout -b -r flow/routed_image.py -rd gds=FINAL.gds -rd lyp=LAYERS.lyp -rd png=PICTURE.png
+#     [-rd box=X1,Y1,X2,Y2] [-rd size=WIDTHxHEIGHT]
 import pya
 
 view = pya.LayoutView()
@@ -17,5 +18,13 @@ while not iterator.at_end():
     properties.visible = source in shown
     iterator.next()
 view.max_hier()
-view.zoom_fit()
-view.save_image(png, 900, 610)
+
+# optional: box=X1,Y1,X2,Y2 in um for a detail, size=WIDTHxHEIGHT in pixels
+box = globals().get("box")
+if box:
+    x1, y1, x2, y2 = (float(value) for value in box.split(","))
+    view.zoom_box(pya.DBox(x1, y1, x2, y2))
+else:
+    view.zoom_fit()
+width, height = (int(value) for value in globals().get("size", "900x610").split("x"))
+view.save_image(png, width, height)

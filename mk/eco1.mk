@@ -98,14 +98,16 @@ eco1-gds: $(ECO1_FLOW)/final.gds
 eco1-handoff eco1: $(ECO1_FLOW)/handoff/manifest.sha256
 
 $(ECO1_FLOW)/edited.odb: $(FLOW_DIR)/final.odb $(ECO1_FLOW)/edited.inputs.sha
-	ECO1_START=$(FLOW_DIR)/final.odb $(call eco1_openroad,eco/edit.tcl,edit)
+	ECO1_START=$(FLOW_DIR)/final.odb ECO1_START_SPEF=$(FLOW_DIR)/final.spef ECO1_HOLD_LIST=$(FLOW_DIR)/hold_cells.txt \
+	    $(call eco1_openroad,eco/edit.tcl,edit)
+	cat $(ECO1_FLOW)/edit_timing.txt
 
 $(ECO1_FLOW)/edited.spef: $(ECO1_FLOW)/edited.odb $(ECO1_FLOW)/editedspef.inputs.sha
 	EXTRACT_FROM=edited $(call eco1_openroad,flow/extract_eco.tcl,extract_edited)
 
-# hold cells of the release, to which the repair adds its own
+# hold cells of the release and the edit, to which the repair adds its own
 $(ECO1_FLOW)/eco_repaired.odb: $(ECO1_FLOW)/edited.odb $(ECO1_FLOW)/edited.spef $(ECO1_FLOW)/repaired.inputs.sha
-	cp $(FLOW_DIR)/hold_cells.txt $(ECO1_FLOW)/hold_cells.txt
+	cp $(ECO1_FLOW)/edit_hold_cells.txt $(ECO1_FLOW)/hold_cells.txt
 	$(call eco1_openroad,eco/repair.tcl,repair)
 	cat $(ECO1_FLOW)/eco_repaired_timing.txt
 

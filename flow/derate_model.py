@@ -35,6 +35,56 @@ def read_margins(path):
     return margins
 
 
+# write_timing_model lists a pin's timing groups in no fixed order: two runs
+# on one database gave fsb1_dfr_ready's core_clk and fsb1_clk groups in
+# either order. Each pin's groups are sorted by related pin and timing type,
+# so that a rebuild gives the same file.
+def sort_timing_groups(lines):
+    result = []
+    index = 0
+    while index < len(lines):
+        if not re.match(r'\s*pin\(', lines[index]):
+            result.append(lines[index])
+            index += 1
+            continue
+        result.append(lines[index])
+        index += 1
+        depth = 1
+        body = []
+        while depth:
+            line = lines[index]
+            depth += line.count("{") - line.count("}")
+            body.append(line)
+            index += 1
+        closing = body.pop()
+        head, groups, tail = [], [], []
+        position = 0
+        while position < len(body):
+            line = body[position]
+            if re.match(r"\s*timing\(\)\s*\{", line):
+                if tail:
+                    fail(f"pin group with other lines between its timing groups: {lines[index - 1].strip()}")
+                group = [line]
+                depth = 1
+                position += 1
+                while depth:
+                    depth += body[position].count("{") - body[position].count("}")
+                    group.append(body[position])
+                    position += 1
+                groups.append(group)
+                continue
+            (tail if groups else head).append(line)
+            position += 1
+
+        def key(group):
+            text = "".join(group)
+            related = re.search(r'related_pin\s*:\s*"(\S+)";', text)
+            kind = re.search(r"timing_type\s*:\s*(\w+);", text)
+            return (related.group(1) if related else "", kind.group(1) if kind else "", text)
+        result += head + [line for group in sorted(groups, key=key) for line in group] + tail + [closing]
+    return result
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--model", required=True, help="model of write_timing_model, without derates")
@@ -99,6 +149,7 @@ def main():
     if left:
         fail(f"{args.model} has no check for {len(left)} margins, first {' '.join(left[0][:3])}")
 
+    lines = sort_timing_groups("".join(lines).splitlines(keepends=True))
     with open(args.out, "w") as handle:
         handle.write("".join(lines))
     for side, name in (("max", "setup"), ("min", "hold")):

@@ -74,3 +74,36 @@ nets_rerouted      130    about 41 nets of the edit (18 new, 16 source copies,
                           twelve hold cells, doubled for neighbours that the
                           detailed router moves
 =================  =====  =======================================================
+
+The edit
+--------
+
+eco/edit.tcl writes the change into release 1.0's final database gate by
+gate from the patched RTL, since no tool computes a functional patch. It
+takes each source from the register's own net or a buffered copy of it with
+room under the fanout limit of 8, nearest the read-data registers. Release
+1.0's read-data logic stays as it is. The difference goes ahead of each
+read-data register's data input (bit 0 and bit 1 for the version, bit 2 for
+the new STATUS bit), so that only the new bit's register gets a cone of its
+own:
+
+=========================  ===================================================
+cells                      function
+=========================  ===================================================
+2 nor3, and2, nand3b,      address decode of word 0 (ID) and word 5 (STATUS)
+nor2b
+or4, nand3b, nand2, nor2   a counted corrected error (update_valid and any
+                           corrected_found_q bit), a write of 1 to STATUS bit 2
+nor2b, a21o, and2          next state: set wins over the clear, core reset
+                           clears
+nor2b, a21o, and3, or2     read data bits 0 to 2
+sg13g2_sdfrbpq_1           u_regfile.corrected_seen, reset pin on a shared
+                           tie-high net, clock on an ungated core_clk leaf
+=========================  ===================================================
+
+The new register is a scan flop stitched into the chain after the core_clk
+flop nearest the edit whose output feeds exactly one scan input. The hold of
+the new paths is repaired before routing, on release 1.0's extraction for the
+nets that were there and on placement estimates for the new ones. The new
+cells are then placed legally with every start cell locked, the nets of new
+cells lose their wires, and the router routes them.

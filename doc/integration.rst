@@ -563,6 +563,13 @@ In SDC this reads as follows, with the instance named u_sf:
    set_timing_derate -early 0.95 -cell_delay [get_cells u_sf]
    set_timing_derate -late 1.05 -cell_delay [get_cells u_sf]
 
+Release 1.1's views are committed in views/release_1_1/ (abstract LEF, the
+three derated Liberty models and the data sheet), apart from release 1.0's in
+views/. Each names flow/handoff_derated.tcl and the ECO in its first line or
+comment. Within each pin of these models the timing groups are sorted by
+related pin and timing type, since write_timing_model lists them in no fixed
+order.
+
 A derate of the instance other than these moves the clock-to-output delays in
 proportion, and a smaller one makes the outputs optimistic. A check derate
 (-cell_check) of the chip must not reach the block's instance, because the

@@ -107,3 +107,83 @@ the new paths is repaired before routing, on release 1.0's extraction for the
 nets that were there and on placement estimates for the new ones. The new
 cells are then placed legally with every start cell locked, the nets of new
 cells lose their wires, and the router routes them.
+
+Steps and times
+---------------
+
+``make eco1 THREADS=8`` on release 1.0's final database, rebuilt in this
+session from an empty build folder by ``make gds handoff THREADS=8`` (its
+final timing table equals release 1.0's: setup +0.066 ns, hold +0.032 ns).
+Times from the stage files, with the release's GDS and hand-off running
+beside the edit.
+
+==========================================  ===========  =====================
+stage                                       took         result
+==========================================  ===========  =====================
+edit (eco/edit.tcl): six scenes loaded,     19 min       18 cells added (17 of
+hold repair of the new paths, placement,                 the edit, one delay
+routing of 41 nets, antenna check                        cell), 41 nets routed,
+                                                         0 routing violations,
+                                                         no antenna violation
+extraction of the edited database           1 min
+repair (eco/repair.tcl) on that extraction  8.5 min      nothing below the
+                                                         margins: no cell
+                                                         resized or added
+final views and extraction                  5 min
+GDS                                         10 s
+==========================================  ===========  =====================
+
+The edit anchors at (2095.7, 1194.9) um, the mean of core_rdata[2:0], the
+acknowledge flop and the request synchronizer. The new register is clocked by
+clknet_leaf_0_core_clk_upper_out (4 sinks before, driver 86.9 um away) and is
+stitched between core_rdata[5] and u_regfile.uncorrectable_base[14], so that
+one chain is one flop longer.
+
+Timing before and after
+-----------------------
+
+Worst slack in ns by mode and corner, from the flow's views on extracted
+parasitics (final_timing.txt of release 1.0's rebuild and of the ECO), and the
+edit's own view before routing (edit_timing.txt: release 1.0's extraction,
+placement estimates for the new nets).
+
+=======  =======  ===============  ===============  ===============  ===============
+mode     corner   release 1.0      edit, before     edit, after      release 1.1
+                  setup / hold     hold repair      hold repair      setup / hold
+=======  =======  ===============  ===============  ===============  ===============
+func     slow     0.066 / 0.120    0.066 / -0.119   0.066 / 0.120    0.066 / 0.119
+func     typical  1.320 / 0.032    1.320 / -0.106   1.320 / 0.032    1.320 / 0.032
+func     fast     2.408 / 0.035    2.409 / -0.095   2.409 / 0.035    2.408 / 0.035
+shift    slow     16.358 / 0.120   16.358 / -0.119  16.358 / 0.120   16.358 / 0.120
+shift    typical  17.085 / 0.032   17.085 / -0.106  17.085 / 0.032   17.085 / 0.032
+shift    fast     18.212 / 0.032   18.212 / -0.095  18.212 / 0.032   18.212 / 0.032
+=======  =======  ===============  ===============  ===============  ===============
+
+The one hold miss was the scan path from the new register to
+u_regfile.uncorrectable_base[14] (-0.119 ns): the new register's leaf is
+clocked earlier than that flop's. repair_timing found two endpoints below
+0.03 ns and inserted one delay cell (hold34559, sg13g2_dlygate4sd3_1); the
+hold-cell list grows from 355 to 356. Setup kept its worst path.
+
+What failed on the way
+----------------------
+
+* The first run of the edit stopped at the scan stitch (FLW-0127): its clock
+  trace followed only nets of signal type, and the clock nets are of clock
+  type.
+* A trial of the edit on release 1.0's routed database (before the change
+  stage, so with that stage's 42 antenna nets still open) routed clean, and
+  its extraction read -0.068 ns of hold at the fast corner on the new scan
+  path. The hold repair moved ahead of routing, so that the ECO routes once.
+  On that trial sign-off's equiv, rtl, structure and frozen checks passed
+  (``--only``, a probe configuration with the routed database as start);
+  frozen counted 17 cells added and 299 nets rerouted, most of them from the
+  antenna repair of the 42 nets.
+* The rebuild of release 1.0 in this session gave Liberty models whose
+  groups for fsb1_dfr_ready (core_clk and fsb1_clk) stand in the other
+  order than in views/: the same lines, sorted, and the same data sheet, but
+  sign-off's rebuilt check compares in order and failed on the three models
+  (``--only rebuilt``). The LEF and the data sheet were equal. Release 1.1's
+  derated models are written with each pin's groups sorted
+  (flow/derate_model.py); release 1.0's views and scripts are left as they
+  are.

@@ -203,11 +203,13 @@ cell sg13g2_or2_1 eco1_rdata_2_or [list A $old B $status_seen X $new]
 
 proc clock_trace {net} {
     set gated 0
+    set depth 0
     while {$net ne "NULL"} {
         if {[llength [$net getBTerms]]} {
-            return [list [[lindex [$net getBTerms] 0] getName] $gated]
+            return [list [[lindex [$net getBTerms] 0] getName] $gated $depth]
         }
         set driver [[$net getFirstOutput] getInst]
+        incr depth
         if {[string match *lgcp* [[$driver getMaster] getName]]} {
             set gated 1
         }
@@ -221,11 +223,11 @@ proc clock_trace {net} {
             }
         }
         if {$input eq ""} {
-            return [list "" $gated]
+            return [list "" $gated $depth]
         }
         set net [$input getNet]
     }
-    return [list "" $gated]
+    return [list "" $gated $depth]
 }
 proc clock_root {inst} {
     lindex [clock_trace [[$inst findITerm CLK] getNet]] 0
@@ -233,14 +235,24 @@ proc clock_root {inst} {
 
 # The new register, a scan flop like every other, on the free-running core
 # clock (as err_uncorrectable): the leaf net of core_clk nearest the anchor
-# that has room under the fanout limit of 8.
-set limit $fanout_limit
+# that has room under the fanout limit of 8 and lies as deep in the tree as
+# the acknowledge flop's leaf. The first ECO run took the nearest leaf with
+# room, a shallow one off the spine: the register was clocked 0.6 ns before
+# the others and core_clk skew rose from 0.486 to 0.808 ns.
+set reference [clock_trace [[[register {core_ack_level$_SDFF_PN0_}] findITerm CLK] getNet]]
+if {[lrange $reference 0 1] ne {core_clk 0}} {
+    utl::error FLW 135 "the acknowledge flop is not on the ungated core_clk tree: $reference"
+}
+# The leaf of that depth nearest the anchor serves if it has room. A trial
+# on release 1.0's final database found the nearest leaf of that depth with
+# room 442.5 um away, so a full leaf gets a sibling instead: a buffer of its
+# own master on the same parent net, beside the anchor, driving only the new
+# register.
 set clock_net ""
 set best 1e18
 foreach net [$block getNets] {
     if {![string match clknet_leaf_*_core_clk_* [$net getName]]} continue
-    set sinks [expr {[llength [$net getITerms]] - 1}]
-    if {$sinks >= $limit || [clock_trace $net] ne {core_clk 0}} continue
+    if {[clock_trace $net] ne $reference} continue
     set here [distance [centre [[$net getFirstOutput] getInst]] $anchor]
     if {$here < $best} {
         set best $here
@@ -248,10 +260,21 @@ foreach net [$block getNets] {
     }
 }
 if {$clock_net eq ""} {
-    utl::error FLW 125 "no core_clk leaf net with fewer than $limit sinks"
+    utl::error FLW 125 "no core_clk leaf net as deep as the acknowledge flop's"
 }
-utl::info FLW 126 [format "u_regfile.corrected_seen clocked by %s, %d sinks before, driver %.1f um from the anchor" \
-    [$clock_net getName] [expr {[llength [$clock_net getITerms]] - 1}] [ord::dbu_to_microns $best]]
+set leaf_driver [[$clock_net getFirstOutput] getInst]
+if {[loads $clock_net] >= $fanout_limit} {
+    set parent [[$leaf_driver findITerm A] getNet]
+    if {[loads $parent] >= $fanout_limit} {
+        utl::error FLW 136 "[$clock_net getName] and its parent [$parent getName] are at the fanout limit"
+    }
+    set clock_net [net eco1_clock_leaf]
+    $clock_net setSigType CLOCK
+    cell [[$leaf_driver getMaster] getName] eco1_clock_buffer [list A $parent X $clock_net]
+    utl::info FLW 137 "[[[$leaf_driver findITerm X] getNet] getName] is full: eco1_clock_buffer on [$parent getName]"
+}
+utl::info FLW 126 [format "u_regfile.corrected_seen clocked by %s, %d loads before, %d deep, leaf driver %.1f um from the anchor" \
+    [$clock_net getName] [loads $clock_net] [lindex $reference 2] [ord::dbu_to_microns $best]]
 
 # reset pin tied high like every flop's: a tie-high net near the anchor with room
 set tie ""

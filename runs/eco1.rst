@@ -187,3 +187,39 @@ What failed on the way
   derated models are written with each pin's groups sorted
   (flow/derate_model.py); release 1.0's views and scripts are left as they
   are.
+
+The project's checks on the first ECO database
+----------------------------------------------
+
+Run on build/eco1/flow with the ECO's database, netlist, patched RTL and
+hold-cell list (the variables of ``make signoff``'s release 1.1 part):
+
+===========================  ======  ==========================================
+check                        result  figures
+===========================  ======  ==========================================
+check-hold-typical           PASS    +0.032 ns in func and shift at
+                                     fsb0_dfr_agent[1], as release 1.0
+check-hold-area              PASS    418 cells, 6,825.8 of 804,475.9 um2,
+                                     0.85%; 356 of 356 listed found
+check-skew                   FAIL    core_clk 0.808 ns at the slow corner
+                                     (release 1.0 0.486 ns), insertion 1.978 ns
+check-xprop                  PASS    847 samples, no unknown control output,
+                                     patched RTL and its synthesis
+check-scan-shift             PASS    8 chains, 5,942 scan flops, 742 to 744
+                                     long
+===========================  ======  ==========================================
+
+The skew check lists u_regfile.corrected_seen at 1.170 ns of clock arrival at
+the slow corner, against 1.77 to 1.98 ns for the other core_clk registers. Its
+leaf, clknet_leaf_0_core_clk_upper_out, was the nearest ungated core_clk leaf
+with room under the fanout limit, and hangs off the spine a few buffers above
+the leaves. The same early clock gave the hold miss on its scan path. The
+edit now takes the leaf nearest the anchor at the depth of the acknowledge
+flop's leaf (12 buffers), and when that leaf is full it adds a buffer of the
+leaf driver's master on the leaf's parent net, beside the anchor, for the new
+register alone. On release 1.0's final database that is
+clknet_leaf_117_core_clk_upper_out_regs (full, 113 um away): eco1_clock_buffer
+on clknet_5_23__leaf_core_clk_upper_out_regs (seen in a session stopped after
+the scan stitch). The frozen table lets that buffer through as a clock-tree
+change. This edit has not yet been run through routing, and the views of the
+first run are not committed, since they would change.

@@ -147,8 +147,8 @@ extra_rules = true
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regfile.corrected_seen*"]
-reason = "the new STATUS bit's register is a new sink of a core_clk leaf of the tree"
+except = ["u_regfile.corrected_seen*", "eco1_clock_buffer"]
+reason = "the new STATUS bit's register is a new sink of the core_clk tree, on a leaf buffer of its own beside a full leaf, at the same depth"
 
 # bounds derived from the patch's synthesis in the ECO's record (runs/eco1.rst)
 [[goal]]

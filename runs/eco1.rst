@@ -223,3 +223,26 @@ on clknet_5_23__leaf_core_clk_upper_out_regs (seen in a session stopped after
 the scan stitch). The frozen table lets that buffer through as a clock-tree
 change. This edit has not yet been run through routing, and the views of the
 first run are not committed, since they would change.
+
+Hand-off with derated models
+----------------------------
+
+``make handoff-derated`` on the first ECO database (six sessions, about
+nine minutes beside the sign-off run) wrote the views with each pin's timing
+groups sorted. The read-back with derates on both sides
+(``make check-handoff-readback-derated`` on build/eco1/flow) passed:
+
+.. code-block:: text
+
+   slow: worst setup optimistic 0.8 ps, setup pessimistic 0.2 ps, hold optimistic 0.3 ps, hold pessimistic 0.5 ps, 0 failing
+   typical: worst setup optimistic 0.9 ps, setup pessimistic 0.2 ps, hold optimistic 0.1 ps, hold pessimistic 0.8 ps, 0 failing
+   fast: worst setup optimistic 1.1 ps, setup pessimistic 0.1 ps, hold optimistic 0.1 ps, hold pessimistic 1.0 ps, 0 failing
+   check-handoff-readback-derated: PASS on build/eco1/flow/handoff
+
+Its failing case, ``make check-handoff-readback-derated-fails`` on release
+1.0's models rebuilt in this session (build/flow/handoff), failed as it
+must:
+
+.. code-block:: text
+
+   fsb1_snp_ready           setup  core_clk      5.837     5.627  209.5 ps  optimistic, over limit

@@ -246,3 +246,30 @@ must:
 .. code-block:: text
 
    fsb1_snp_ready           setup  core_clk      5.837     5.627  209.5 ps  optimistic, over limit
+
+Sign-off of the first ECO database
+----------------------------------
+
+``signoff run signoff/khovsgol_sf_eco1.toml --record`` with ``--only`` every
+check but rebuilt (the views were still being written when it started), eight
+jobs, 23:57 to 00:52 UTC (runs/signoff_eco1_first_run.txt). 30 checks passed,
+levels, faults and record were not applicable (record wrote the ECO's 15
+figures to runs/signoff.csv under khovsgol_sf_eco1, beside release 1.0's
+rows, which stay as they were). The verdict is SIGNOFF PARTIAL, so the first
+ECO database is not signed off, and the project's skew check failed on it.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 446 s
+   PASS  drc          3 of 3 items passed, 3309 s
+   PASS  goals        8 of 8 items passed, 0 s
+   figures: ... synth_cells=41394 die_area_um2=3.3242e+06 setup_slack_ns=0.065605 hold_slack_ns=0.03225 ...
+
+The frozen check's figures against the bounds set above: 18 cells added (at
+most 52), none removed, resized or moved, 56 nets rerouted (at most 130).
+drc ran the kit's extra rules on the release 1.1 GDS (extra_rules on in this
+configuration): no marker in the main deck (562 s) nor in the maximum rule
+set (2,418 s); density was not checked. Sign-off's clocks check passed, while
+the project's skew check (limit 0.6 ns with and without the SRAM pins)
+failed. The recorded figures belong to this database and are to be written
+again by the next ECO run.

@@ -23,8 +23,8 @@ Release 1.1 is not yet signed off. The first ECO run (runs/eco1.rst) gave the fi
 | scan shift | every chain shifts | 8 chains of 742 to 744 flops, pass |
 | unknown control outputs after reset | none | none in 847 samples |
 | derated models, read-back | within 20 ps or pessimistic by a stated bound | 768 port paths a corner within 1.1 ps with derates (`make check-handoff-readback-derated`); release 1.0's models read so fail |
-| kit's extra DRC rules on the release 1.1 GDS | no marker | @@DRC@@ |
-| sign-off | SIGNOFF PASS | @@SIGNOFF@@ |
+| kit's extra DRC rules on the release 1.1 GDS | no marker | no marker, 3,309 s in sign-off's drc with extra_rules (first ECO run) |
+| sign-off | SIGNOFF PASS | first ECO run, every check but rebuilt: 30 pass, frozen figures 18 added, 0 removed, resized or moved, 56 nets rerouted, all within the goals; SIGNOFF PARTIAL, not signed off (runs/signoff_eco1_first_run.txt) |
 
 Open in release 1.1:
 

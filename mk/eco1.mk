@@ -131,3 +131,10 @@ ECO1_VIEWS := views/release_1_1
 eco1-views: $(ECO1_FLOW)/handoff/manifest.sha256
 	mkdir -p $(ECO1_VIEWS)
 	for file in $(VIEW_FILES); do cp $(ECO1_FLOW)/handoff/$$file $(ECO1_VIEWS)/$$file; done
+
+# layout picture of release 1.1 (flow/routed_image.py), committed as
+# runs/eco1_routed.png
+.PHONY: eco1-image
+eco1-image: runs/eco1_routed.png
+runs/eco1_routed.png: $(ECO1_FLOW)/final.gds flow/routed_image.py
+	klayout -b -r flow/routed_image.py -rd gds=$< -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd png=$@ -rd size=600x407

@@ -98,8 +98,18 @@ nor2b, a21o, and2          next state: set wins over the clear, core reset
                            clears
 nor2b, a21o, and3, or2     read data bits 0 to 2
 sg13g2_sdfrbpq_1           u_regfile.corrected_seen, reset pin on a shared
-                           tie-high net, clock on an ungated core_clk leaf
+                           tie-high net
+sg13g2_buf_16              eco1_clock_buffer, the new register's clock leaf
+                           (net eco1_clock_leaf), when the leaf it belongs on
+                           is full
 =========================  ===================================================
+
+The new register's clock comes from the leaf nearest the anchor at the depth of
+the acknowledge flop's leaf (12 buffers below core_clk, not gated), so that it
+is clocked with the other core_clk registers. When that leaf already drives
+the fanout limit, the edit adds a buffer of the leaf driver's own master on
+the leaf's parent net, beside the anchor, for the new register alone; the
+frozen check lets that one buffer through as a change of the clock tree.
 
 The new register is a scan flop stitched into the chain after the core_clk
 flop nearest the edit whose output feeds exactly one scan input. The hold of
@@ -108,36 +118,47 @@ nets that were there and on placement estimates for the new ones. The new
 cells are then placed legally with every start cell locked, the nets of new
 cells lose their wires, and the router routes them.
 
-Steps and times
----------------
+The ECO run of release 1.1
+--------------------------
 
-``make eco1 THREADS=8`` on release 1.0's final database, rebuilt in this
-session from an empty build folder by ``make gds handoff THREADS=8`` (its
-final timing table equals release 1.0's: setup +0.066 ns, hold +0.032 ns).
-Times from the stage files, with the release's GDS and hand-off running
-beside the edit.
+``make eco1 THREADS=8``, 2026-12-23 01:10 to 01:58 UTC (47 min 26 s), on
+release 1.0's final database in build/flow (rebuilt from an empty build folder
+by ``make gds handoff THREADS=8`` in the session before; its final timing table
+equals release 1.0's). Beside it ran, for about five minutes, six single-corner
+sessions of the hand-off script on release 1.0's database (section What
+failed on the way). Times from the stage files.
 
 ==========================================  ===========  =====================
 stage                                       took         result
 ==========================================  ===========  =====================
 edit (eco/edit.tcl): six scenes loaded,     19 min       18 cells added (17 of
-hold repair of the new paths, placement,                 the edit, one delay
-routing of 41 nets, antenna check                        cell), 41 nets routed,
-                                                         0 routing violations,
+hold check of the new paths, placement,                  the edit and the
+routing of 41 nets, antenna check                        clock leaf buffer),
+                                                         no hold cell needed,
+                                                         41 nets routed, 0
+                                                         routing violations,
                                                          no antenna violation
 extraction of the edited database           1 min
-repair (eco/repair.tcl) on that extraction  8.5 min      nothing below the
+repair (eco/repair.tcl) on that extraction  10.5 min     nothing below the
                                                          margins: no cell
                                                          resized or added
-final views and extraction                  5 min
-GDS                                         10 s
+final views and extraction                  7.5 min
+GDS                                         0.5 min
+hand-off with derated models (six           9 min        three models, data
+sessions) and data sheet                                 sheet, LEF
 ==========================================  ===========  =====================
 
 The edit anchors at (2095.7, 1194.9) um, the mean of core_rdata[2:0], the
-acknowledge flop and the request synchronizer. The new register is clocked by
-clknet_leaf_0_core_clk_upper_out (4 sinks before, driver 86.9 um away) and is
-stitched between core_rdata[5] and u_regfile.uncorrectable_base[14], so that
-one chain is one flop longer.
+acknowledge flop and the request synchronizer. Its log:
+
+.. code-block:: text
+
+   [INFO FLW-0137] clknet_leaf_117_core_clk_upper_out_regs is full: eco1_clock_buffer on clknet_5_23__leaf_core_clk_upper_out_regs
+   [INFO FLW-0126] u_regfile.corrected_seen clocked by eco1_clock_leaf, 0 loads before, 12 deep, leaf driver 113.0 um from the anchor
+   [INFO FLW-0128] u_regfile.corrected_seen stitched between core_rdata\[5\]$_SDFF_PN0_ and u_regfile.uncorrectable_base\[14\]$_SDFF_PP0_
+   [INFO FLW-0129] 18 cells added, 41 nets to route
+
+One chain is one flop longer. The hold-cell list stays at release 1.0's 355.
 
 Timing before and after
 -----------------------
@@ -145,25 +166,141 @@ Timing before and after
 Worst slack in ns by mode and corner, from the flow's views on extracted
 parasitics (final_timing.txt of release 1.0's rebuild and of the ECO), and the
 edit's own view before routing (edit_timing.txt: release 1.0's extraction,
-placement estimates for the new nets).
+placement estimates for the new nets). In this run the edit found no hold
+miss, and the repair on the edited database's extraction found nothing below
+the margins (no cell resized or added).
 
-=======  =======  ===============  ===============  ===============  ===============
-mode     corner   release 1.0      edit, before     edit, after      release 1.1
-                  setup / hold     hold repair      hold repair      setup / hold
-=======  =======  ===============  ===============  ===============  ===============
-func     slow     0.066 / 0.120    0.066 / -0.119   0.066 / 0.120    0.066 / 0.119
-func     typical  1.320 / 0.032    1.320 / -0.106   1.320 / 0.032    1.320 / 0.032
-func     fast     2.408 / 0.035    2.409 / -0.095   2.409 / 0.035    2.408 / 0.035
-shift    slow     16.358 / 0.120   16.358 / -0.119  16.358 / 0.120   16.358 / 0.120
-shift    typical  17.085 / 0.032   17.085 / -0.106  17.085 / 0.032   17.085 / 0.032
-shift    fast     18.212 / 0.032   18.212 / -0.095  18.212 / 0.032   18.212 / 0.032
-=======  =======  ===============  ===============  ===============  ===============
+=======  =======  ===============  ===============  ===============
+mode     corner   release 1.0      edit, before     release 1.1
+                  setup / hold     routing          setup / hold
+=======  =======  ===============  ===============  ===============
+func     slow     0.066 / 0.120    0.066 / 0.120    0.066 / 0.120
+func     typical  1.320 / 0.032    1.320 / 0.032    1.320 / 0.032
+func     fast     2.408 / 0.035    2.408 / 0.035    2.408 / 0.035
+shift    slow     16.358 / 0.120   16.358 / 0.120   16.358 / 0.120
+shift    typical  17.085 / 0.032   17.085 / 0.032   17.085 / 0.032
+shift    fast     18.212 / 0.032   18.212 / 0.032   18.212 / 0.032
+=======  =======  ===============  ===============  ===============
 
-The one hold miss was the scan path from the new register to
-u_regfile.uncorrectable_base[14] (-0.119 ns): the new register's leaf is
-clocked earlier than that flop's. repair_timing found two endpoints below
-0.03 ns and inserted one delay cell (hold34559, sg13g2_dlygate4sd3_1); the
-hold-cell list grows from 355 to 356. Setup kept its worst path.
+Every worst slack equals release 1.0's to the reported digit: no path through
+the change is the worst of its mode and corner.
+
+The project's checks on the ECO database
+----------------------------------------
+
+Run on build/eco1/flow with the ECO's database, netlist, patched RTL and
+hold-cell list (the variables of ``make signoff``'s release 1.1 part), beside
+the sign-off run below, 2026-12-23 from 02:09 UTC:
+
+``make -k check-skew check-hold-typical check-hold-area check-scan-shift
+check-xprop check-handoff-readback-derated`` with those variables and
+THREADS=4, 6 min 41 s. All six passed.
+
+==============================  ======  =======================================
+check                           result  figures
+==============================  ======  =======================================
+check-skew                      PASS    core_clk 0.486 ns at the slow corner
+                                        with the SRAM clock pins, 0.318 ns
+                                        without, insertion 1.978 ns, 5,729
+                                        sinks; the same as release 1.0
+check-hold-typical              PASS    +0.032 ns in func and shift at
+                                        fsb0_dfr_agent[1], as release 1.0
+check-hold-area                 PASS    417 delay cells, 6,809.4 of 804,505.0
+                                        um2, 0.85%; 355 of 355 listed found
+check-scan-shift                PASS    8 chains, 5,942 scan flops, 742 to 744
+                                        long, 0 wrong bits at both clock
+                                        offsets
+check-xprop                     PASS    847 samples, no unknown control
+                                        output, patched RTL and its synthesis
+check-handoff-readback-derated  PASS    768 port paths a corner, within 1.1 ps
+==============================  ======  =======================================
+
+Sign-off of the ECO database
+----------------------------
+
+``signoff run signoff/khovsgol_sf_eco1.toml -j 8 --out build/signoff/eco1
+--record``, every check, 2026-12-23 02:09:13 to 03:01:11 UTC (51 min 58 s),
+beside the project's checks above, with extra_rules on in the configuration
+(runs/signoff_eco1.txt). SIGNOFF PASS: 31 checks passed, levels, faults and
+record not applicable (record wrote the 15 figures to runs/signoff.csv under
+khovsgol_sf_eco1, beside release 1.0's rows, which stay as they were). The
+run was without ``--release``; the release bars come with the release 1.1
+clean run.
+
+.. code-block:: text
+
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  frozen       7 of 7 items passed, 340 s
+           note: clock_tree: frozen.except allows 2 changes
+   PASS  lvs          11 of 11 items passed, 1115 s
+   PASS  drc          3 of 3 items passed, 3105 s
+   PASS  goals        8 of 8 items passed, 0 s
+   figures: ... synth_cells=41394 die_area_um2=3.3242e+06 ... setup_slack_ns=0.065605 hold_slack_ns=0.03225 ...
+   SIGNOFF PASS khovsgol_sf_eco1: 31 passed; not applicable: levels, faults, record
+
+The frozen check's figures against the bounds set above (from report.json):
+
+=================  =====  ======
+figure             bound  value
+=================  =====  ======
+cells_moved        0      0
+cells_removed      0      0
+cells_added        52     18
+cells_resized      10     0
+nets_rerouted      130    55
+=================  =====  ======
+
+The two clock-tree changes that frozen.except lets through are the new
+register's clock pin and eco1_clock_buffer; ports, pins, pin order, outline
+and placement have no change.
+
+drc ran the kit's extra rules with the main deck on the release 1.1 GDS: 862
+KLayout rules, no marker; density was not checked. From the deck's files in
+build/signoff/eco1/drc, the main deck's back-end part ran 02:29:48 to 02:37:38,
+its wells part ended at 02:42:57 and its front-end part at 02:50:41; the extra
+rules ran in six parts from 02:21:36, the last ending at 03:01:00, so that
+they added about ten minutes to the end of drc at eight jobs and slowed the
+checks beside them. The release 1.1 clean run leaves them out again
+(extra_rules = false in the ECO's configuration), with that reason written
+there.
+
+The first ECO run
+-----------------
+
+The first ECO run (2026-12-22, ``make eco1 THREADS=8`` beside release 1.0's
+rebuild) clocked the new register from the nearest ungated core_clk leaf with
+room under the fanout limit, clknet_leaf_0_core_clk_upper_out (4 sinks, driver
+86.9 um away), which hangs off the spine a few buffers above the leaves. Its
+figures:
+
+==========================================  ===========  =====================
+stage                                       took         result
+==========================================  ===========  =====================
+edit                                        19 min       18 cells added (17 of
+                                                         the edit, one delay
+                                                         cell), 41 nets routed
+extraction of the edited database           1 min
+repair                                      8.5 min      nothing below the
+                                                         margins
+final views and extraction                  5 min
+GDS                                         10 s
+==========================================  ===========  =====================
+
+The edit's view before its hold repair read -0.119 ns (slow), -0.106 ns
+(typical) and -0.095 ns (fast) in both modes, on the scan path from the new
+register to u_regfile.uncorrectable_base[14]: the new register's leaf was
+clocked earlier than that flop's. repair_timing inserted one delay cell
+(hold34559, sg13g2_dlygate4sd3_1) and the final timing equalled release 1.0's
+(func slow setup 0.066 ns, hold 0.119 ns). Its sign-off, every check but
+rebuilt (runs/signoff_eco1_first_run.txt): 30 checks passed, frozen figures
+18 cells added, none removed, resized or moved, 56 nets rerouted, drc with the
+kit's extra rules no marker in 3,309 s (main deck 562 s, maximum rule set
+2,418 s), SIGNOFF PARTIAL. The project's checks: hold-typical, hold-area
+(0.85%), xprop, scan-shift (742 to 744 flops) and the derated read-back
+passed; check-skew failed, core_clk 0.808 ns at the slow corner against the
+limit of 0.6 ns, with the new register at 1.170 ns of clock arrival against
+1.77 to 1.98 ns for the other core_clk registers. That led to the leaf rule
+above.
 
 What failed on the way
 ----------------------
@@ -179,58 +316,29 @@ What failed on the way
   (``--only``, a probe configuration with the routed database as start);
   frozen counted 17 cells added and 299 nets rerouted, most of them from the
   antenna repair of the 42 nets.
-* The rebuild of release 1.0 in this session gave Liberty models whose
+* The first ECO run put the new register on a shallow leaf, and the project's
+  skew check failed on it (section The first ECO run).
+* The rebuild of release 1.0 in the session before gave Liberty models whose
   groups for fsb1_dfr_ready (core_clk and fsb1_clk) stand in the other
   order than in views/: the same lines, sorted, and the same data sheet, but
   sign-off's rebuilt check compares in order and failed on the three models
-  (``--only rebuilt``). The LEF and the data sheet were equal. Release 1.1's
-  derated models are written with each pin's groups sorted
+  (``--only rebuilt``). The LEF and the data sheet were equal. The order comes
+  from write_timing_model, which walks a pin's clock edges in a map keyed by
+  their addresses in memory. Six sessions of flow/handoff.tcl at the slow
+  corner on that same rebuilt database in this session (one, four and eight
+  threads, and environments of three sizes) all wrote views/' order. Release
+  1.1's derated models are written with each pin's groups sorted
   (flow/derate_model.py); release 1.0's views and scripts are left as they
   are.
-
-The project's checks on the first ECO database
-----------------------------------------------
-
-Run on build/eco1/flow with the ECO's database, netlist, patched RTL and
-hold-cell list (the variables of ``make signoff``'s release 1.1 part):
-
-===========================  ======  ==========================================
-check                        result  figures
-===========================  ======  ==========================================
-check-hold-typical           PASS    +0.032 ns in func and shift at
-                                     fsb0_dfr_agent[1], as release 1.0
-check-hold-area              PASS    418 cells, 6,825.8 of 804,475.9 um2,
-                                     0.85%; 356 of 356 listed found
-check-skew                   FAIL    core_clk 0.808 ns at the slow corner
-                                     (release 1.0 0.486 ns), insertion 1.978 ns
-check-xprop                  PASS    847 samples, no unknown control output,
-                                     patched RTL and its synthesis
-check-scan-shift             PASS    8 chains, 5,942 scan flops, 742 to 744
-                                     long
-===========================  ======  ==========================================
-
-The skew check lists u_regfile.corrected_seen at 1.170 ns of clock arrival at
-the slow corner, against 1.77 to 1.98 ns for the other core_clk registers. Its
-leaf, clknet_leaf_0_core_clk_upper_out, was the nearest ungated core_clk leaf
-with room under the fanout limit, and hangs off the spine a few buffers above
-the leaves. The same early clock gave the hold miss on its scan path. The
-edit now takes the leaf nearest the anchor at the depth of the acknowledge
-flop's leaf (12 buffers), and when that leaf is full it adds a buffer of the
-leaf driver's master on the leaf's parent net, beside the anchor, for the new
-register alone. On release 1.0's final database that is
-clknet_leaf_117_core_clk_upper_out_regs (full, 113 um away): eco1_clock_buffer
-on clknet_5_23__leaf_core_clk_upper_out_regs (seen in a session stopped after
-the scan stitch). The frozen table lets that buffer through as a clock-tree
-change. This edit has not yet been run through routing, and the views of the
-first run are not committed, since they would change.
 
 Hand-off with derated models
 ----------------------------
 
-``make handoff-derated`` on the first ECO database (six sessions, about
-nine minutes beside the sign-off run) wrote the views with each pin's timing
-groups sorted. The read-back with derates on both sides
-(``make check-handoff-readback-derated`` on build/eco1/flow) passed:
+``make eco1`` ends with ``make handoff-derated`` on the ECO database (six
+sessions, nine minutes), which writes the views with each pin's timing groups
+sorted. The read-back with derates on both sides
+(``make check-handoff-readback-derated`` on build/eco1/flow, in the checks
+above) passed:
 
 .. code-block:: text
 
@@ -240,36 +348,13 @@ groups sorted. The read-back with derates on both sides
    check-handoff-readback-derated: PASS on build/eco1/flow/handoff
 
 Its failing case, ``make check-handoff-readback-derated-fails`` on release
-1.0's models rebuilt in this session (build/flow/handoff), failed as it
-must:
+1.0's models (build/flow/handoff, rebuilt in the session before), failed as
+it must in that session:
 
 .. code-block:: text
 
    fsb1_snp_ready           setup  core_clk      5.837     5.627  209.5 ps  optimistic, over limit
 
-Sign-off of the first ECO database
-----------------------------------
-
-``signoff run signoff/khovsgol_sf_eco1.toml --record`` with ``--only`` every
-check but rebuilt (the views were still being written when it started), eight
-jobs, 23:57 to 00:52 UTC (runs/signoff_eco1_first_run.txt). 30 checks passed,
-levels, faults and record were not applicable (record wrote the ECO's 15
-figures to runs/signoff.csv under khovsgol_sf_eco1, beside release 1.0's
-rows, which stay as they were). The verdict is SIGNOFF PARTIAL, so the first
-ECO database is not signed off, and the project's skew check failed on it.
-
-.. code-block:: text
-
-   PASS  frozen       7 of 7 items passed, 446 s
-   PASS  drc          3 of 3 items passed, 3309 s
-   PASS  goals        8 of 8 items passed, 0 s
-   figures: ... synth_cells=41394 die_area_um2=3.3242e+06 setup_slack_ns=0.065605 hold_slack_ns=0.03225 ...
-
-The frozen check's figures against the bounds set above: 18 cells added (at
-most 52), none removed, resized or moved, 56 nets rerouted (at most 130).
-drc ran the kit's extra rules on the release 1.1 GDS (extra_rules on in this
-configuration): no marker in the main deck (562 s) nor in the maximum rule
-set (2,418 s); density was not checked. Sign-off's clocks check passed, while
-the project's skew check (limit 0.6 ns with and without the SRAM pins)
-failed. The recorded figures belong to this database and are to be written
-again by the next ECO run.
+The views in views/release_1_1/ are this run's (``make eco1-views``):
+abstract LEF, the three derated Liberty models and the data sheet, each naming
+flow/handoff_derated.tcl or flow/datasheet.py and the ECO.

@@ -16,7 +16,7 @@ khovsgol_sf,timed_endpoints,26140
 khovsgol_sf,wire_length_um,4.25467e+06
 khovsgol_sf_eco1,bench_lookups_per_kcycle,1000
 khovsgol_sf_eco1,bench_result_latency_cycles,6
-khovsgol_sf_eco1,cell_area_um2,805815
+khovsgol_sf_eco1,cell_area_um2,805844
 khovsgol_sf_eco1,core_area_um2,3.29306e+06
 khovsgol_sf_eco1,die_area_um2,3.32416e+06
 khovsgol_sf_eco1,excepted_endpoints,324
@@ -24,8 +24,8 @@ khovsgol_sf_eco1,exceptions,10
 khovsgol_sf_eco1,hold_slack_ns,0.03225
 khovsgol_sf_eco1,max_delays_ns,48.47
 khovsgol_sf_eco1,period_ns,8.47
-khovsgol_sf_eco1,power_mw,74.3344
+khovsgol_sf_eco1,power_mw,74.353
 khovsgol_sf_eco1,setup_slack_ns,0.065605
 khovsgol_sf_eco1,synth_cells,41394
 khovsgol_sf_eco1,timed_endpoints,26144
-khovsgol_sf_eco1,wire_length_um,4.25688e+06
+khovsgol_sf_eco1,wire_length_um,4.257e+06

@@ -138,9 +138,16 @@ scheme = "qualified"
 from = ["cfg_we", "cfg_addr", "cfg_wdata", "core_rdata"]
 reason = "held stable while the synchronized request or acknowledge level is high"
 
-# the kit's extra rules, which a release of over 10,000 cells leaves out
+# The kit's extra rules, which a release of over 10,000 cells leaves out, ran
+# in full on release 1.1's GDS in the sign-off run of the ECO run of record
+# with extra_rules = true: 862 rules, no marker, drc 3,105 s of a 52 min run
+# (the record of release 1.1's engineering change, section Sign-off of the
+# ECO database). They are left out here again, as at release 1.0, because they
+# add about half an hour to the ECO's sign-off, and the release 1.1 clean run
+# (release 1.0's rebuild, the ECO and both sign-off runs) has to end within a
+# session. Set extra_rules = true to run them again.
 [decks]
-extra_rules = true
+extra_rules = false
 
 # Release 1.1 is an engineering change on release 1.0's final database: no
 # port, pin, outline, placed cell or clock tree cell of the start may change

@@ -8,33 +8,34 @@ khovsgol-sf is one slice of the inclusive snoop filter of a dual-bus server chip
 
 Release 1.1 adds STATUS bit 2, a sticky bit set by every lookup that counts a corrected error, and reads version 0x02 in the ID register (doc/interface.rst, section Registers). It is an engineering change on release 1.0's final database: the new logic is written into that database gate by gate (eco/edit.tcl), placed in free rows beside the register file with every cell of release 1.0 held in place, stitched into a scan chain, and only its nets are routed. The patches of the RTL, reference model, vectors, testbench and tests are in eco/ and are applied to a copy of the sources (`make eco1-src`). The ECO has its own sign-off configuration, signoff/khovsgol_sf_eco1.toml, with release 1.0's final database as the frozen start.
 
-Release 1.1 is not yet signed off. The first ECO run (runs/eco1.rst) gave the figures below, and the project's skew check failed on it: the new register sat on a shallow clock leaf, 0.6 ns earlier than the other core_clk registers. The edit now gives it a leaf buffer of its own at the tree's depth, which has not yet been run through, and its views are not yet committed. The release 1.1 clean run (`make signoff` with `--release` from one commit in an empty build folder) has not been made.
+Release 1.1 is not yet signed off: its clean run (`make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` from one commit in an empty build folder, both configurations) has not been made. Its commits so far end with the ECO run of record (runs/eco1.rst), whose views are in views/release_1_1/; the table gives that run's figures.
 
-| target | limit | first ECO run |
+| target | limit | ECO run of record |
 | --- | --- | --- |
 | function, STATUS bit 2 and ID 0x02 | specification | bench 18 of 18, the twelve runs pass |
 | equivalence with the patched RTL's synthesis | every register and output | equiv 6 of 6, rtl 6 of 6 |
-| cells added | at most 52 (bound from the synthesis) | 18 |
-| start cells moved or removed | none | none (frozen 7 of 7) |
-| setup at 8.47 ns, slow corner | at least +0.030 ns | +0.066 ns (flow's view), as release 1.0 |
-| hold, both modes, three corners | at least +0.010 ns | +0.032 ns at the worst (flow's view) |
+| cells added | at most 52 (bound from the synthesis) | 18: 17 of the edit and a clock leaf buffer |
+| start cells moved, removed, resized | none | none (frozen 7 of 7) |
+| nets rerouted | at most 130 | 55 |
+| setup at 8.47 ns, slow corner | at least +0.030 ns | +0.065605 ns, as release 1.0 |
+| hold, both modes, three corners | at least +0.010 ns | +0.03225 ns at the worst, as release 1.0 |
 | hold cells | under 8% of standard-cell area | 0.85% |
-| clock skew | under 0.6 ns | 0.808 ns, FAIL (new register on a shallow leaf) |
-| scan shift | every chain shifts | 8 chains of 742 to 744 flops, pass |
+| clock skew | under 0.6 ns | core_clk 0.486 ns, as release 1.0 |
+| scan shift | every chain shifts | 8 chains of 742 to 744 flops, 0 wrong bits |
 | unknown control outputs after reset | none | none in 847 samples |
-| derated models, read-back | within 20 ps or pessimistic by a stated bound | 768 port paths a corner within 1.1 ps with derates (`make check-handoff-readback-derated`); release 1.0's models read so fail |
-| kit's extra DRC rules on the release 1.1 GDS | no marker | no marker, 3,309 s in sign-off's drc with extra_rules (first ECO run) |
-| sign-off | SIGNOFF PASS | first ECO run, every check but rebuilt: 30 pass, frozen figures 18 added, 0 removed, resized or moved, 56 nets rerouted, all within the goals; SIGNOFF PARTIAL, not signed off (runs/signoff_eco1_first_run.txt) |
+| derated models, read-back | within 20 ps or pessimistic by a stated bound | 768 port paths a corner within 1.1 ps with derates; release 1.0's models read so fail (209.5 ps) |
+| kit's extra DRC rules on the release 1.1 GDS | no marker | no marker; drc 3,105 s with the extra rules |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS without the release bars, 31 checks (runs/signoff_eco1.txt); the project's six checks pass |
 
 Open in release 1.1:
 
-- the edit with the new register on a leaf buffer of its own at the tree's depth has to be run through, followed by the ECO's whole sign-off run, the project's checks and the committed views in views/release_1_1/
-- `make signoff` has not yet run both configurations in one piece, nor the release 1.1 clean run
-- release 1.0's own rebuild in this session wrote its three Liberty models with the timing groups of fsb1_dfr_ready in the other order than views/ (the same lines, sorted), and sign-off's rebuilt check, which compares in order, failed on them; release 1.0's views and scripts are left as they are, and release 1.1's models are written sorted
+- the clean run of both configurations in one piece, which takes longer than a session can give after anything else: it is to start at the beginning of one
+- a rebuild of release 1.0 on 2026-12-22 wrote its three Liberty models with the timing groups of fsb1_dfr_ready in the other order than views/ (the same lines), and sign-off's rebuilt check, which compares in order, failed on them; six hand-off sessions on that database on 2026-12-23 wrote views/' order, so a rebuild can fail its rebuilt check at random. The order comes from write_timing_model (runs/eco1.rst, section What failed on the way); release 1.0's views and scripts are left as they are, and release 1.1's models are written sorted
+- the kit's extra DRC rules ran once on the release 1.1 GDS and are left out of the clean run for its time (signoff/khovsgol_sf_eco1.toml says why)
 
 ## Release 1.0
 
-Release 1.0 is the block as first signed off: `make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` from a clean checkout of commit a0f956f ended SIGNOFF PASS with the release bars and the project's checks passing (setup +0.065604 ns, hold +0.03225 ns, die 3.3242e6 um2; runs/release_1_0.rst). Its RTL, scripts, constraints and views (views/) are kept as they were, so that `make` still rebuilds its database (this session's rebuild gave its final timing table exactly) and signoff/khovsgol_sf.toml judges it, with the Liberty order noted above. Its models carry no on-chip variation derate, which release 1.1 mends.
+Release 1.0 is the block as first signed off: `make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` from a clean checkout of commit a0f956f ended SIGNOFF PASS with the release bars and the project's checks passing (setup +0.065604 ns, hold +0.03225 ns, die 3.3242e6 um2; runs/release_1_0.rst). Its RTL, scripts, constraints and views (views/) are kept as they were, so that `make` still rebuilds its database (the rebuild of 2026-12-22 gave its final timing table exactly) and signoff/khovsgol_sf.toml judges it, with the Liberty order noted above. Its models carry no on-chip variation derate, which release 1.1 mends.
 
 ## Rebuilding
 
@@ -44,8 +45,8 @@ The test command is `make test`, which `.ci/run` calls after installing pytest a
 | --- | --- |
 | `make gds`, `make handoff` | release 1.0 from synthesis to GDS and its hand-off views in build/flow (about 2 hours at eight threads) |
 | `make eco1-src`, `eco1-bench`, `eco1-synth` | release 1.1's patched sources in build/eco1/src, its bench runs, and the release's synthesis script on the patched RTL |
-| `make eco1` | release 1.1 in build/eco1/flow from release 1.0's final database: the edit (eco/edit.tcl), its extraction, the repair (eco/repair.tcl), final views, GDS and hand-off views with derated models; `make eco1-views` copies the views into views/release_1_1/ |
-| `make signoff` | both releases from a clean checkout: release 1.0, then release 1.1, each configuration's sign-off run and the project's checks on each database; `SIGNOFF_FLAGS=--release` adds the release bars |
+| `make eco1` | release 1.1 in build/eco1/flow from release 1.0's final database: the edit (eco/edit.tcl), its extraction, the repair (eco/repair.tcl), final views, GDS and hand-off views with derated models; `make eco1-views` copies the views into views/release_1_1/, `make eco1-image` draws runs/eco1_routed.png |
+| `make signoff` | both releases from a clean checkout: release 1.0, and release 1.1 on its final database, side by side (`make -j2` inside, each tool at its pinned thread count), each configuration's sign-off run and the project's checks on each database; `SIGNOFF_FLAGS=--release` adds the release bars |
 | `make check-hold-typical`, `check-hold-area`, `check-skew`, `check-xprop`, `check-scan-shift`, `check-handoff-readback`, `check-handoff-readback-derated` | the project's own checks; `make checks-fail`, `check-handoff-readback-fails` and `check-handoff-readback-derated-fails` show each failing on a bad input |
 | `make model`, `vectors`, `bench` | the Murphi models, the test vectors and the testbench of release 1.0 |
 

@@ -66,9 +66,9 @@ INPUTS_handoff := flow/handoff.tcl flow/datasheet.py $(COMMON)
 all: place check-floorplan
 
 $(FLOW_DIR)/%.inputs.sha: FORCE
-	@mkdir -p $(FLOW_DIR)
-	@{ echo $(DESIGN) $(TRACKER_ENTRIES) $(STAMP_$*); sha256sum $(INPUTS_$*); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@mkdir -p $(FLOW_DIR); new=$@.new.$$$$; \
+	{ echo $(DESIGN) $(TRACKER_ENTRIES) $(STAMP_$*); sha256sum $(INPUTS_$*); } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -197,24 +197,37 @@ SIGNOFF_FLAGS ?=
 # sign-off's parallel jobs, set apart from the flow's pinned THREADS
 SIGNOFF_JOBS ?= 8
 
-# Release 1.0 and then release 1.1, the ECO on release 1.0's database: each
-# configuration's sign-off run and the project's checks on each database.
-# Release 1.1's models carry the block's derates, so its read-back runs with
-# derates on.
+# Release 1.0 and release 1.1, the ECO on release 1.0's database: each
+# configuration's sign-off run and the project's checks on each database,
+# whichever fails. The two parts run side by side (make -j2): release 1.0's
+# GDS, hand-off and sign-off beside the ECO, which needs only release 1.0's
+# final database. Each tool keeps its pinned thread count, so the results are
+# those of a run one after the other. Release 1.1's models carry the block's
+# derates, so its read-back runs with derates on.
 ECO1_CHECK_VARS = CHECK_DB=build/eco1/flow/final.odb CHECK_NETLIST=build/eco1/flow/final.v \
 	XPROP_NETLIST=build/eco1/flow/synth.v XPROP_RTL=build/eco1/src/rtl \
 	HOLD_CELL_LIST=build/eco1/flow/hold_cells.txt READBACK_HANDOFF=build/eco1/flow/handoff \
 	READBACK_FLOW=build/eco1/flow CHECKS_BUILD=build/checks/eco1
 ECO1_SIGNOFF_CHECKS := check-hold-typical check-hold-area check-skew check-xprop check-scan-shift \
 	check-handoff-readback-derated
-signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(FLOW_DIR)/handoff/manifest.sha256 \
-	    build/eco1/flow/synth.v build/eco1/flow/final.gds build/eco1/flow/final.v build/eco1/flow/handoff/manifest.sha256
-	status=0; \
-	signoff run signoff/khovsgol_sf.toml -j $(SIGNOFF_JOBS) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
-	signoff run signoff/khovsgol_sf_eco1.toml -j $(SIGNOFF_JOBS) --out build/signoff/eco1 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k $(ECO1_SIGNOFF_CHECKS) $(ECO1_CHECK_VARS) || status=1; \
-	exit $$status
+.PHONY: signoff-release signoff-eco1
+signoff:
+	$(MAKE) -k -j2 signoff-release signoff-eco1
+# sign-off and the project's checks of one configuration side by side, the
+# sign-off output kept in a file of its own and shown when both have ended
+define signoff_and_checks
+status=0; mkdir -p build/signoff; \
+signoff run $(1) -j $(SIGNOFF_JOBS) --out build/signoff/$(2) $(SIGNOFF_FLAGS) > build/signoff/$(2).log 2>&1 & run=$$!; \
+$(MAKE) -k -j1 $(3) || status=1; \
+wait $$run || status=1; \
+cat build/signoff/$(2).log; \
+exit $$status
+endef
+signoff-release: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(FLOW_DIR)/handoff/manifest.sha256
+	$(call signoff_and_checks,signoff/khovsgol_sf.toml,full,$(SIGNOFF_CHECKS))
+signoff-eco1: build/eco1/flow/synth.v build/eco1/flow/final.gds build/eco1/flow/final.v \
+	    build/eco1/flow/handoff/manifest.sha256
+	$(call signoff_and_checks,signoff/khovsgol_sf_eco1.toml,eco1,$(ECO1_SIGNOFF_CHECKS) $(ECO1_CHECK_VARS))
 
 image: runs/placed.png
 runs/placed.png: $(FLOW_DIR)/placed.odb flow/layout_image.py

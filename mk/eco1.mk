@@ -9,9 +9,19 @@ ECO1_COPIED := rtl tb model tests design.json
 # sources. The copy's design.json names the copy's files, so that the ECO's
 # sign-off configuration reads the patched RTL and bench; the specification
 # (doc/interface.rst) is shared, since it gives both releases.
+# The copy is made again when the content of what it is made from changes
+# (a digest, as the flow's stages have), not when a file's date does, so that
+# the sub-make of the project's checks in make signoff keeps the copy that
+# sign-off reads. Python's byte-code caches are not part of it.
 eco1-src: $(ECO1_SRC)/sources.sha
 
-$(ECO1_SRC)/sources.sha: $(ECO1_PATCHES) $(shell find $(ECO1_COPIED) -type f) mk/eco1.mk
+ECO1_SRC_INPUTS = $(ECO1_PATCHES) $(sort $(shell find $(ECO1_COPIED) -type f ! -path '*/__pycache__/*')) mk/eco1.mk
+$(ECO1_DIR)/src.inputs.sha: FORCE
+	@mkdir -p $(ECO1_DIR); new=$@.new.$$$$; \
+	sha256sum $(ECO1_SRC_INPUTS) | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
+$(ECO1_SRC)/sources.sha: $(ECO1_DIR)/src.inputs.sha
 	rm -rf $(ECO1_SRC)
 	mkdir -p $(ECO1_SRC)
 	cp -r $(ECO1_COPIED) $(ECO1_SRC)/
@@ -81,9 +91,9 @@ ECO1_HANDOFF_PASS := release 1.1 engineering change (make eco1) on the release 1
 ECO1_ENV := FLOW_DIR=$(ECO1_FLOW)
 
 $(ECO1_FLOW)/%.inputs.sha: FORCE
-	@mkdir -p $(ECO1_FLOW)
-	@{ echo $(DESIGN) $(TRACKER_ENTRIES); sha256sum $(ECO1_INPUTS_$*); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@mkdir -p $(ECO1_FLOW); new=$@.new.$$$$; \
+	{ echo $(DESIGN) $(TRACKER_ENTRIES); sha256sum $(ECO1_INPUTS_$*); } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # the stage's own lines and warnings on the terminal: (script, log)
 define eco1_openroad
@@ -138,3 +148,10 @@ eco1-views: $(ECO1_FLOW)/handoff/manifest.sha256
 eco1-image: runs/eco1_routed.png
 runs/eco1_routed.png: $(ECO1_FLOW)/final.gds flow/routed_image.py
 	klayout -b -r flow/routed_image.py -rd gds=$< -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd png=$@ -rd size=600x407
+
+# the worst setup and hold slack at each endpoint of the change, both modes
+# at the three corners (eco/change_paths.tcl), for the record
+.PHONY: eco1-change-paths
+eco1-change-paths: $(ECO1_FLOW)/final.odb
+	$(call eco1_openroad,eco/change_paths.tcl,change_paths)
+	cat $(ECO1_FLOW)/change_paths.txt

@@ -185,6 +185,44 @@ shift    fast     18.212 / 0.032   18.212 / 0.032   18.212 / 0.032
 Every worst slack equals release 1.0's to the reported digit: no path through
 the change is the worst of its mode and corner.
 
+The worst paths of each mode and corner, from the flow's path reports
+(final_paths.rpt and final_hold_paths.rpt of both databases), are the same in
+release 1.0 and release 1.1, start and end:
+
+=======  ========  ==================================================================
+mode     corner    worst setup path / worst hold path, both releases
+=======  ========  ==================================================================
+func     slow      merged_victim_tag[4] to u_tracker.valid[12] (0.066) /
+                   forward_words[129] to g_way[2].u_sram.u_macro (0.120)
+func     typical   scan_lockup_1 to fsb1_dfr_agent[0] (1.320) /
+                   g_queue[0].u_defer.agent[29] to fsb0_dfr_agent[1] (0.032)
+func     fast      slice_id[2] to fsb1_snp_addr[11] (2.408) /
+                   g_way[0].u_sram.bist_write_data[22] to g_way[6].u_sram.u_macro
+                   (0.035)
+shift    slow      scan_lockup_1 to fsb1_dfr_agent[0] (16.358) /
+                   forward_words[129] to g_way[2].u_sram.u_macro (0.120)
+shift    typical   scan_lockup_1 to fsb1_dfr_agent[0] (17.085) /
+                   g_queue[0].u_defer.agent[29] to fsb0_dfr_agent[1] (0.032)
+shift    fast      scan_lockup_1 to fsb1_dfr_agent[0] (18.212) /
+                   bist_wdata[0] to g_way[0].u_sram.bist_write_data[0] (0.032)
+=======  ========  ==================================================================
+
+The change's own endpoints, from ``make eco1-change-paths``
+(eco/change_paths.tcl: the final database on its extraction, both modes at
+the three corners; build/eco1/flow/change_paths.txt), worst over the six
+views in ns:
+
+==============================================  ======  ==========  =====  ==========
+endpoint                                        setup   where       hold   where
+==============================================  ======  ==========  =====  ==========
+u_regfile.corrected_seen, D                     5.087   func slow   0.522  shift fast
+u_regfile.corrected_seen, SCD                   7.413   func slow   0.121  shift fast
+core_rdata[0], D                                4.574   func slow   0.212  shift fast
+core_rdata[1], D                                4.560   func slow   0.247  shift fast
+core_rdata[2], D                                4.716   func slow   0.303  shift fast
+u_regfile.uncorrectable_base[14], SCD           7.222   func slow   0.184  shift fast
+==============================================  ======  ==========  =====  ==========
+
 The project's checks on the ECO database
 ----------------------------------------
 
@@ -263,6 +301,28 @@ they added about ten minutes to the end of drc at eight jobs and slowed the
 checks beside them. The release 1.1 clean run leaves them out again
 (extra_rules = false in the ECO's configuration), with that reason written
 there.
+
+make signoff on the existing build
+----------------------------------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release`` on the
+build folder of this record (release 1.0 rebuilt on 2026-12-22, the ECO run
+of record), after the Makefile's change to run the two parts side by side:
+2026-12-23 03:17:07 to 03:51:48 UTC (34 min 41 s), return code 0, beside the
+reproduction of the ECO in build/eco1b. This is not the release 1.1 clean run:
+nothing was rebuilt but release 1.0's hand-off views (moved aside first, to
+see their Liberty order again; all five equal views/ byte for byte), the
+patched copy of the sources and its synthesis. The ECO's configuration had
+extra_rules off.
+
+.. code-block:: text
+
+   SIGNOFF PASS khovsgol_sf: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS khovsgol_sf_eco1: 32 passed; not applicable: levels, faults
+
+Both with the release bars; rebuilt 5 of 5 and record 17 of 17 in each, drc
+1,626 s (release 1.0) and 1,955 s (release 1.1) at four jobs each, the two
+runs side by side. The project's checks passed on both databases (six each).
 
 The first ECO run
 -----------------

@@ -302,6 +302,20 @@ checks beside them. The release 1.1 clean run leaves them out again
 (extra_rules = false in the ECO's configuration), with that reason written
 there.
 
+Reproduction of the ECO
+-----------------------
+
+``make eco1 ECO1_DIR=build/eco1b THREADS=8``, 2026-12-23 03:10:18 to
+03:57:58 UTC (47 min 40 s), the same ECO on the same release 1.0 database into
+a folder of its own, beside the runs below. Compared with the ECO run of
+record by ``cmp``: the edited, repaired and final databases, the final
+netlist and DEF, the edit's net and hold-cell lists and the final timing table
+are equal byte for byte; the four final SPEF files differ only in their date
+line; the abstract LEF, the three derated models and the data sheet equal
+views/release_1_1/ byte for byte; KLayout's strmcmp finds no difference
+between the two GDS files (return code 0). So the GDS on which the kit's extra
+rules ran is the GDS that the ECO makes from release 1.0's database.
+
 make signoff on the existing build
 ----------------------------------
 

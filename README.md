@@ -8,7 +8,7 @@ khovsgol-sf is one slice of the inclusive snoop filter of a dual-bus server chip
 
 Release 1.1 adds STATUS bit 2, a sticky bit set by every lookup that counts a corrected error, and reads version 0x02 in the ID register (doc/interface.rst, section Registers). It is an engineering change on release 1.0's final database: the new logic is written into that database gate by gate (eco/edit.tcl), placed in free rows beside the register file with every cell of release 1.0 held in place, stitched into a scan chain, and only its nets are routed. The patches of the RTL, reference model, vectors, testbench and tests are in eco/ and are applied to a copy of the sources (`make eco1-src`). The ECO has its own sign-off configuration, signoff/khovsgol_sf_eco1.toml, with release 1.0's final database as the frozen start.
 
-Release 1.1 is not yet signed off: its clean run (`make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` from one commit in an empty build folder, both configurations) has not been made. Its commits so far end with the ECO run of record (runs/eco1.rst), whose views are in views/release_1_1/; the table gives that run's figures.
+Release 1.1 is not yet signed off: its clean run (`make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` from one commit in an empty build folder, both configurations) has not been made. Its main commits so far: 94bde72 (the views of the ECO run of record, in views/release_1_1/), 9875018 (that run's record, runs/eco1.rst, and its sign-off figures) and c3b421f (`make signoff` with both parts side by side). The table gives that run's figures. `make signoff` with the release bars on the existing build folder (not a clean run) ended SIGNOFF PASS at both configurations, with the project's twelve checks passing (runs/eco1.rst, section make signoff on the existing build).
 
 | target | limit | ECO run of record |
 | --- | --- | --- |
@@ -25,7 +25,7 @@ Release 1.1 is not yet signed off: its clean run (`make signoff THREADS=8 SIGNOF
 | unknown control outputs after reset | none | none in 847 samples |
 | derated models, read-back | within 20 ps or pessimistic by a stated bound | 768 port paths a corner within 1.1 ps with derates; release 1.0's models read so fail (209.5 ps) |
 | kit's extra DRC rules on the release 1.1 GDS | no marker | no marker; drc 3,105 s with the extra rules |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS without the release bars, 31 checks (runs/signoff_eco1.txt); the project's six checks pass |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS without the release bars and with the extra rules, 31 checks (runs/signoff_eco1.txt); with the release bars, on the existing build, SIGNOFF PASS, 32 checks; the project's six checks pass |
 
 Open in release 1.1:
 
@@ -45,7 +45,7 @@ The test command is `make test`, which `.ci/run` calls after installing pytest a
 | --- | --- |
 | `make gds`, `make handoff` | release 1.0 from synthesis to GDS and its hand-off views in build/flow (about 2 hours at eight threads) |
 | `make eco1-src`, `eco1-bench`, `eco1-synth` | release 1.1's patched sources in build/eco1/src, its bench runs, and the release's synthesis script on the patched RTL |
-| `make eco1` | release 1.1 in build/eco1/flow from release 1.0's final database: the edit (eco/edit.tcl), its extraction, the repair (eco/repair.tcl), final views, GDS and hand-off views with derated models; `make eco1-views` copies the views into views/release_1_1/, `make eco1-image` draws runs/eco1_routed.png |
+| `make eco1` | release 1.1 in build/eco1/flow from release 1.0's final database: the edit (eco/edit.tcl), its extraction, the repair (eco/repair.tcl), final views, GDS and hand-off views with derated models; `make eco1-views` copies the views into views/release_1_1/, `make eco1-image` draws runs/eco1_routed.png, `make eco1-change-paths` reports the change's endpoints |
 | `make signoff` | both releases from a clean checkout: release 1.0, and release 1.1 on its final database, side by side (`make -j2` inside, each tool at its pinned thread count), each configuration's sign-off run and the project's checks on each database; `SIGNOFF_FLAGS=--release` adds the release bars |
 | `make check-hold-typical`, `check-hold-area`, `check-skew`, `check-xprop`, `check-scan-shift`, `check-handoff-readback`, `check-handoff-readback-derated` | the project's own checks; `make checks-fail`, `check-handoff-readback-fails` and `check-handoff-readback-derated-fails` show each failing on a bad input |
 | `make model`, `vectors`, `bench` | the Murphi models, the test vectors and the testbench of release 1.0 |

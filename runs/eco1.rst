@@ -16,6 +16,19 @@ model, the vector generator, the testbench, the model tests and one scenario
 file get patches of their own in eco/. ``make eco1-src`` applies all of them
 to a copy in build/eco1/src, with a design.json that names the copy's files.
 
+The patched bench places a STATUS write at a chosen core edge (the case of a
+set and a clear in one cycle, and one edge before and after) by counting two
+core edges from the register request to the write's effect (REG_CORE_EDGES
+in eco/bench.patch). The interface document gives that a write takes effect
+at one core edge, but not how many edges after the request. The case writes
+STATUS bit 0 as well, and the bench compares err_uncorrectable, the bit 0
+flip-flop, with the model at every edge, so a write that lands on another
+edge than the one counted fails the run rather than passing unseen; the
+constant itself is not derived from the specification. In the sign-off runs
+of this record the bench passed 18 of 18 (the twelve runs) and the mutants
+check passed, with the one survivor of release 1.0 (the corrected-error
+counter's clock-gate enable held at 1, a change of power only).
+
 Synthesis of the patch
 ----------------------
 

@@ -405,16 +405,17 @@ What failed on the way
   antenna repair of the 42 nets.
 * The first ECO run put the new register on a shallow leaf, and the project's
   skew check failed on it (section The first ECO run).
-* The rebuild of release 1.0 in the session before gave Liberty models whose
-  groups for fsb1_dfr_ready (core_clk and fsb1_clk) stand in the other
-  order than in views/: the same lines, sorted, and the same data sheet, but
-  sign-off's rebuilt check compares in order and failed on the three models
-  (``--only rebuilt``). The LEF and the data sheet were equal. The order comes
-  from write_timing_model, which walks a pin's clock edges in a map keyed by
-  their addresses in memory. Six sessions of flow/handoff.tcl at the slow
-  corner on that same rebuilt database in this session (one, four and eight
-  threads, and environments of three sizes) all wrote views/' order. Release
-  1.1's derated models are written with each pin's groups sorted
+* The rebuild of release 1.0 on 2026-12-22 gave Liberty models whose groups
+  for fsb1_dfr_ready (core_clk and fsb1_clk) stand in the other order than
+  in views/: the same lines, sorted, and the same data sheet, but sign-off's
+  rebuilt check compares in order and failed on the three models (``--only
+  rebuilt``). The LEF and the data sheet were equal. The order comes from
+  write_timing_model, which walks a pin's clock edges in a map keyed by their
+  addresses in memory. Six sessions of flow/handoff.tcl at the slow corner on
+  that same rebuilt database on 2026-12-23 (one, four and eight threads, and
+  environments of three sizes) all wrote views/' order, and so did ``make
+  handoff`` on it (section make signoff on the existing build). Release 1.1's
+  derated models are written with each pin's groups sorted
   (flow/derate_model.py); release 1.0's views and scripts are left as they
   are.
 

@@ -136,7 +136,7 @@ The ECO run of release 1.1
 
 ``make eco1 THREADS=8``, 2026-12-23 01:10 to 01:58 UTC (47 min 26 s), on
 release 1.0's final database in build/flow (rebuilt from an empty build folder
-by ``make gds handoff THREADS=8`` in the session before; its final timing table
+by ``make gds handoff THREADS=8`` on 2026-12-22; its final timing table
 equals release 1.0's). Beside it ran, for about five minutes, six single-corner
 sessions of the hand-off script on release 1.0's database (section What
 failed on the way). Times from the stage files.
@@ -436,11 +436,12 @@ above) passed:
    check-handoff-readback-derated: PASS on build/eco1/flow/handoff
 
 Its failing case, ``make check-handoff-readback-derated-fails`` on release
-1.0's models (build/flow/handoff, rebuilt in the session before), failed as
-it must in that session:
+1.0's models (build/flow/handoff, written again by ``make handoff``, equal to
+views/), failed as it must on 2026-12-23 (1 min 44 s):
 
 .. code-block:: text
 
+   slow: worst setup optimistic 209.5 ps, setup pessimistic 0.2 ps, hold optimistic 157.4 ps, hold pessimistic 0.5 ps, 410 failing
    fsb1_snp_ready           setup  core_clk      5.837     5.627  209.5 ps  optimistic, over limit
 
 The views in views/release_1_1/ are this run's (``make eco1-views``):

@@ -351,6 +351,26 @@ Both with the release bars; rebuilt 5 of 5 and record 17 of 17 in each, drc
 1,626 s (release 1.0) and 1,955 s (release 1.1) at four jobs each, the two
 runs side by side. The project's checks passed on both databases (six each).
 
+A second trial, in a fresh clone of commit e919b8c outside the project's
+parent folder (so that sign-off's lock check had no lock to compare with and
+was not applicable), with release 1.0's build folder copied in (dates kept)
+and nothing of release 1.1 built: ``make signoff THREADS=8 SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--release``, 2026-12-23 04:11:51 to 05:17:56 UTC (66 min 5 s),
+return code 0, nothing else on the machine. Release 1.0's sign-off and checks
+ran beside the ECO and ended at 04:31:43; the ECO (patched copy, synthesis,
+edit to hand-off) ended at 04:55:02; release 1.1's sign-off and checks at
+05:17:48.
+
+.. code-block:: text
+
+   SIGNOFF PASS khovsgol_sf: 30 passed; not applicable: lock, frozen, levels, faults
+   SIGNOFF PASS khovsgol_sf_eco1: 31 passed; not applicable: lock, levels, faults
+
+The ECO's final database and netlist equal those of the ECO run of record
+byte for byte, and its five views equal views/release_1_1/. With release
+1.0's stage times on record (3 h 45 min to its final database), the release
+1.1 clean run is expected to take about 4 h 55 min on eight threads.
+
 The first ECO run
 -----------------
 

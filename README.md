@@ -29,7 +29,7 @@ Release 1.1 is not yet signed off: its clean run (`make signoff THREADS=8 SIGNOF
 
 Open in release 1.1:
 
-- the clean run of both configurations in one piece: release 1.0's rebuild took 3 h 45 min to its final database in release 1.0's run, the ECO 48 min and the ECO's sign-off about half an hour, so the run has to start at the beginning of a session
+- the clean run of both configurations in one piece: release 1.0's rebuild took 3 h 45 min to its final database in release 1.0's run, and `make signoff` from there, with release 1.1 built from nothing, took 66 min in a trial (runs/eco1.rst), so the run has to start at the beginning of a session
 - a rebuild of release 1.0 on 2026-12-22 wrote its three Liberty models with the timing groups of fsb1_dfr_ready in the other order than views/ (the same lines), and sign-off's rebuilt check, which compares in order, failed on them; six hand-off sessions by hand and one `make handoff` on that database on 2026-12-23 wrote views/' order, so a rebuild can fail its rebuilt check at random. The order comes from write_timing_model (runs/eco1.rst, section What failed on the way); release 1.0's views and scripts are left as they are, and release 1.1's models are written sorted
 - the patched bench counts two core edges from a register request to the write's effect to place a write at a chosen edge, which the interface document leaves open; a wrong count fails the run through err_uncorrectable, but the count is not derived from the specification (runs/eco1.rst, section The change)
 - the kit's extra DRC rules ran once on the release 1.1 GDS and are left out of the clean run for its time (signoff/khovsgol_sf_eco1.toml says why)

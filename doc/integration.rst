@@ -658,3 +658,50 @@ The func session of a corner took 2 to 3 min, of which the margin session took
 70 to 80 s, and the shift session took under 1 min. The derated read-back took 2 min
 for the three corners, run side by side with one thread each, and its failing
 case 2 min for the slow corner.
+
+Clock pins in the models
+------------------------
+
+The boundary constraints drive every input of the block, its four clock ports
+included, from an sg13g2_buf_2, and the models of both releases were written
+under them. write_timing_model counts the buffer's delay on each clock pin into
+every arc that starts there. A chip clock tree that drives the pin directly has
+no such buffer, so in the chip's timing each model places the block's clock
+later than it is, by the amounts below. They come from the same database
+written with and without the buffer on the clock ports (``make
+probe-clock-drive``, release 1.1 clean run), and release 1.0's database gives
+the same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - corner
+     - core_clk
+     - fsb0_clk
+     - fsb1_clk
+     - cfg_clk
+   * - slow
+     - 84.2 ps
+     - 32.4 ps
+     - 42.1 ps
+     - 32.4 ps
+   * - typical
+     - 51.6 ps
+     - 19.5 ps
+     - 24.9 ps
+     - 19.5 ps
+   * - fast
+     - 30.9 ps
+     - 11.6 ps
+     - 14.4 ps
+     - 11.6 ps
+
+Every clock-to-output and insertion arc of a clock is later by its amount, every
+hold time is larger and every setup time smaller. At the chip, hold of the
+paths that start at the block's outputs and setup of the paths that end at
+its inputs are therefore optimistic by up to the amount of the port's clock,
+while the other two checks are pessimistic by the same amount. Until views
+without the buffer on the clock pins are released, those two kinds of path
+must close at the chip with that much extra slack. The read-back times the block
+with the same buffer, so it does not show the difference.

@@ -85,8 +85,10 @@ The build folders of the ECO run of record and of release 1.0's run were on a
 machine that was laid anew before this session, so no database of this run
 could be compared with them byte for byte. What was compared:
 
-* release 1.0's final timing table (build/flow/final_timing.txt), worst slack
-  by mode and corner, equals release 1.0's to the reported digit;
+* the worst slack by mode and corner in the final timing tables of both
+  databases (build/flow/final_timing.txt, build/eco1/flow/final_timing.txt)
+  equals the table of runs/eco1.rst, section Timing before and after, to the
+  reported digit;
 * the abstract LEF, the three Liberty models and the data sheet of release
   1.0's hand-off equal views/ byte for byte (``cmp``), and those of release
   1.1's derated hand-off equal views/release_1_1/ byte for byte; sign-off's

@@ -369,6 +369,18 @@ host then drops reg_req, and the block drops reg_ack. The next request may be
 raised in the cycle after reg_ack is seen low. An access takes about ten cfg_clk
 cycles; the count is not fixed.
 
+The block takes a request at the first cfg_clk edge at which reg_req is high,
+reg_ack is low and the acknowledge of the previous access has been seen low
+(four cfg_clk cycles after a register-port reset at the earliest). A write
+takes effect at the third core_clk edge after that cfg_clk edge, counting only
+core edges that come strictly later, because the request passes a two-flop
+synchronizer and the access is made in the cycle after it. When the request
+reaches the synchronizer too close to a core edge to be sampled there, the
+write takes effect one core edge later, at the fourth. A read takes the
+register's value at the same core edge. A testbench with ideal clocks that
+never puts a core edge at the same time as a cfg_clk edge sees the third edge
+every time.
+
 =======  ====================  =====  ===========================================
 address  register              mode   function
 =======  ====================  =====  ===========================================

@@ -9,6 +9,7 @@ import time
 from pathlib import Path
 
 CORNERS = ("slow", "typical", "fast")
+CLOCKS = ("core_clk", "fsb0_clk", "fsb1_clk", "cfg_clk")
 LIMIT = 0.020
 REGISTER = "sg13g2_dfrbpq_1"
 
@@ -22,7 +23,10 @@ parser.add_argument("--drop-arc", metavar="PORT",
 parser.add_argument("--worst", type=int, default=10, help="disagreements listed per corner")
 parser.add_argument("--derated", action="store_true",
                     help="compare with the block's derates, on the model's delay arcs in the top and not on its checks")
+parser.add_argument("--from-pins", action="store_true",
+                    help="as --derated, with the block timed from its pins: no driving cell on its clock ports")
 args = parser.parse_args()
+with_derates = args.derated or args.from_pins
 
 handoff = Path(args.handoff)
 flow = Path(args.flow)
@@ -94,11 +98,28 @@ def sdc_ports(path):
     return clocks, constants, unlatched, clock_ports
 
 
-# the block's hand-off SDC without the port delays and loads
+# the block's hand-off SDC without the port delays and loads, and from the
+# pins without the drives of the clock ports; returns the drives dropped
 def block_sdc(path, target):
-    kept = [line for line in path.read_text().splitlines()
-            if not re.match(r"set_(input_delay|output_delay|load) ", line)]
+    kept = []
+    dropped = 0
+    for line in path.read_text().splitlines():
+        if re.match(r"set_(input_delay|output_delay|load) ", line):
+            continue
+        if args.from_pins and re.match(r"set_(driving_cell|drive) ", line):
+            found = re.search(r"\[get_ports \{([^}]+)\}\]$", line)
+            if not found:
+                problems.append(f"{path}: unparsed line: {line[:120]}")
+                continue
+            names = set(found.group(1).split())
+            if names & set(CLOCKS):
+                if not names <= set(CLOCKS):
+                    problems.append(f"{path}: clock and data ports driven in one line: {line[:120]}")
+                dropped += 1
+                continue
+        kept.append(line)
     target.write_text("\n".join(kept) + "\n")
+    return dropped
 
 
 # the early and late derates of an SDC
@@ -152,7 +173,7 @@ for corner in corners[1:]:
     if sdc[corner][0] != clocks or sdc[corner][3] != clock_ports:
         problems.append(f"the port clocks of khovsgol_sf_func_{corner}.sdc differ from those of {corners[0]}")
 clock_names = {port: name for name, port in clock_ports}
-if set(clock_names) != {"core_clk", "fsb0_clk", "fsb1_clk", "cfg_clk"} or any(
+if set(clock_names) != set(CLOCKS) or any(
         port != name for port, name in clock_names.items()):
     problems.append(f"expected the four clocks on their own ports, found {sorted(clock_ports)}")
 for corner in corners:
@@ -197,10 +218,11 @@ lines.append("endmodule")
 (work / "registers.txt").write_text("".join(f"{kind} {{{pin}}} {register} {clock}\n"
                                             for kind, pin, register, clock in registers))
 derate = {}
+drives = {}
 for corner in corners:
-    block_sdc(handoff / f"khovsgol_sf_func_{corner}.sdc", work / f"block.{corner}.sdc")
+    drives[corner] = block_sdc(handoff / f"khovsgol_sf_func_{corner}.sdc", work / f"block.{corner}.sdc")
     derate[corner] = derates(handoff / f"khovsgol_sf_func_{corner}.sdc")
-    if args.derated and derate[corner] == "1.0 1.0":
+    if with_derates and derate[corner] == "1.0 1.0":
         problems.append(f"khovsgol_sf_func_{corner}.sdc has no derates to compare with")
 if problems:
     fail("; ".join(problems))
@@ -305,6 +327,8 @@ def report_derated(corner, top, block):
     bad = [row for row in rows if row[0] > LIMIT]
     times = ", ".join(f"{view} {results[corner, view][1]:.0f} s" for view in ("top", "block"))
     print(f"{corner}: {len(compared)} port paths compared with derates (sessions: {times})")
+    if args.from_pins:
+        print(f"  block timed from its pins, {drives[corner]} drives of clock ports left out of the hand-off SDC")
     print(f"  {'port':24s} {'check':6s} {'clock':9s} {'top':>9s} {'block':>9s} {'differ':>9s}")
     for difference, pin, check, end, above, below, note in rows[:args.worst]:
         if note:
@@ -348,7 +372,7 @@ for corner in corners:
         print(f"{corner}: {top if isinstance(top, str) else block}")
         failed = True
         continue
-    if args.derated:
+    if with_derates:
         failed |= report_derated(corner, top, block)
         continue
 
@@ -381,13 +405,19 @@ for corner in corners:
     summary.append(f"{corner}: worst setup {worst(rows, 'setup') * 1000:.1f} ps, hold {worst(rows, 'hold') * 1000:.1f} ps"
                    f", {len(bad)} failing")
 
-if args.derated:
+if with_derates:
     print(f"limit: top and block slack of every port path within {LIMIT * 1000:.0f} ps, both with the block's "
-          f"derates, in the top on the model's delay arcs and not on its checks")
+          f"derates, in the top on the model's delay arcs and not on its checks"
+          f"{', the block without a driving cell on its clock ports' if args.from_pins else ''}")
 else:
     print(f"limit: top and block slack of every port path within {LIMIT * 1000:.0f} ps, both without derates")
 for line in summary:
     print(line)
-name = "check-handoff-readback-derated" if args.derated else "check-handoff-readback"
+if args.from_pins:
+    name = "check-handoff-readback-pins"
+elif args.derated:
+    name = "check-handoff-readback-derated"
+else:
+    name = "check-handoff-readback"
 print(f"{name}: {'FAIL' if failed else 'PASS'} on {handoff}")
 sys.exit(1 if failed else 0)

@@ -143,7 +143,8 @@ if {$view eq "top"} {
     # session reads the hand-off SDC of the corner instead, written from the
     # same constraints, without its port delays and loads. The drives stay
     # (sg13g2_buf_2 on every input, clocks included) because the model's
-    # arcs were written behind them.
+    # arcs were written behind them. Timed from the pins, the clock ports
+    # have none.
     read_spef $::env(READBACK_SPEF)
     read_sdc $work/block.$corner.sdc
     set_propagated_clock [all_clocks]

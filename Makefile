@@ -199,9 +199,10 @@ SIGNOFF_JOBS ?= 8
 
 # Release 1.0 and release 1.1, the ECO on release 1.0's database: each
 # configuration's sign-off run and the project's checks on each database,
-# whichever fails. The two parts run side by side (make -j2): release 1.0's
+# whichever fails. The parts run side by side (make -j3): release 1.0's
 # GDS, hand-off and sign-off beside the ECO, which needs only release 1.0's
-# final database. Each tool keeps its pinned thread count, so the results are
+# final database, and release 1.1's sign-off beside release 1.2's recovery
+# in the same way. Each tool keeps its pinned thread count, so the results are
 # those of a run one after the other. Release 1.1's models carry the block's
 # derates, so its read-back runs with derates on.
 ECO1_CHECK_VARS = CHECK_DB=build/eco1/flow/final.odb CHECK_NETLIST=build/eco1/flow/final.v \
@@ -210,9 +211,18 @@ ECO1_CHECK_VARS = CHECK_DB=build/eco1/flow/final.odb CHECK_NETLIST=build/eco1/fl
 	READBACK_FLOW=build/eco1/flow CHECKS_BUILD=build/checks/eco1
 ECO1_SIGNOFF_CHECKS := check-hold-typical check-hold-area check-skew check-xprop check-scan-shift \
 	check-handoff-readback-derated
-.PHONY: signoff-release signoff-eco1
+# Release 1.2, the power recovery on release 1.1's database, the same way.
+# Its models are written from the clock pins, and its read-back times the
+# block from them.
+ECO2_CHECK_VARS = CHECK_DB=build/eco2/flow/final.odb CHECK_NETLIST=build/eco2/flow/final.v \
+	XPROP_NETLIST=build/eco1/flow/synth.v XPROP_RTL=build/eco1/src/rtl \
+	HOLD_CELL_LIST=build/eco2/flow/hold_cells.txt READBACK_HANDOFF=build/eco2/flow/handoff \
+	READBACK_FLOW=build/eco2/flow CHECKS_BUILD=build/checks/eco2
+ECO2_SIGNOFF_CHECKS := check-hold-typical check-hold-area check-skew check-xprop check-scan-shift \
+	check-handoff-readback-pins check-clock-gates
+.PHONY: signoff-release signoff-eco1 signoff-eco2
 signoff:
-	$(MAKE) -k -j2 signoff-release signoff-eco1
+	$(MAKE) -k -j3 signoff-release signoff-eco1 signoff-eco2
 # sign-off and the project's checks of one configuration side by side, the
 # sign-off output kept in a file of its own and shown when both have ended
 define signoff_and_checks
@@ -228,6 +238,9 @@ signoff-release: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(FLOW_DIR)/handoff/m
 signoff-eco1: build/eco1/flow/synth.v build/eco1/flow/final.gds build/eco1/flow/final.v \
 	    build/eco1/flow/handoff/manifest.sha256
 	$(call signoff_and_checks,signoff/khovsgol_sf_eco1.toml,eco1,$(ECO1_SIGNOFF_CHECKS) $(ECO1_CHECK_VARS))
+signoff-eco2: build/eco1/flow/synth.v build/eco2/flow/final.gds build/eco2/flow/final.v \
+	    build/eco2/flow/handoff/manifest.sha256
+	$(call signoff_and_checks,signoff/khovsgol_sf_eco2.toml,eco2,$(ECO2_SIGNOFF_CHECKS) $(ECO2_CHECK_VARS))
 
 image: runs/placed.png
 runs/placed.png: $(FLOW_DIR)/placed.odb flow/layout_image.py

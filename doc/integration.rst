@@ -662,9 +662,16 @@ case 2 min for the slow corner.
 Clock pins in the models
 ------------------------
 
+Release 1.2's models are written from the pins (``make handoff-pins``): the
+model, the margin session and the hand-off SDC have no driving cell on the four
+clock ports, while the data ports keep the boundary's sg13g2_buf_2 and load.
+Its read-back (``make check-handoff-readback-pins``) times the block from its
+pins in the same way, and it fails on release 1.1's models. The rest of this
+section applies to releases 1.0 and 1.1 only.
+
 The boundary constraints drive every input of the block, its four clock ports
-included, from an sg13g2_buf_2, and the models of both releases were written
-under them. write_timing_model counts the buffer's delay on each clock pin into
+included, from an sg13g2_buf_2, and the models of releases 1.0 and 1.1 were
+written under them. write_timing_model counts the buffer's delay on each clock pin into
 every arc that starts there. A chip clock tree that drives the pin directly has
 no such buffer, so in the chip's timing each model places the block's clock
 later than it is, by the amounts below. They come from the same database
@@ -701,7 +708,13 @@ Every clock-to-output and insertion arc of a clock is later by its amount, every
 hold time is larger and every setup time smaller. At the chip, hold of the
 paths that start at the block's outputs and setup of the paths that end at
 its inputs are therefore optimistic by up to the amount of the port's clock,
-while the other two checks are pessimistic by the same amount. Until views
-without the buffer on the clock pins are released, those two kinds of path
-must close at the chip with that much extra slack. The read-back times the block
+while the other two checks are pessimistic by about the same amount. With
+either of these releases, those two kinds of path must close at the chip with
+that much extra slack. The derated read-back of release 1.1 times the block
 with the same buffer, so it does not show the difference.
+
+The models of release 1.1 and those written from the pins on the same database
+differ by exactly the amount in clock-to-output and insertion arcs. Setup and
+hold moved by 0.95 and 1.05 times the amount (core_clk at the slow corner:
+setup 80.0 ps, hold 88.4 ps), because the block's derates also applied to the
+buffer's delay when release 1.1's checks were written.

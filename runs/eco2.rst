@@ -1,0 +1,202 @@
+Release 1.2: power recovery
+===========================
+
+Release 1.2 is release 1.1 at lower power, made as a second engineering
+change on release 1.1's final database. The function, the placement, the
+pins, the outline and the clock trees are kept: hold and delay cells that no
+hold check needs are taken out, and logic cells with slack to spare get the
+next smaller drive of their own family. No RTL changes, so the equivalence
+reference is release 1.1's synthesis of its patched RTL. The release also
+writes its hand-off models from the clock pins (doc/integration.rst, section
+Clock pins in the models) and adds a clock-gate check of the project's own.
+
+This record is of the work up to the first two recovery runs. Release 1.2 is
+not signed off yet (section State).
+
+Where the power goes
+--------------------
+
+The breakdown is in the record of release 1.1's power by group (make
+power-groups). Release 1.1 draws 74.353 mW in sign-off's power run
+(functional mode, typical corner, the workload's activity) and 26.527 mW at
+idle in the project's own activity run. In short:
+
+=============================  ========  ====  ========  ====
+group                          load mW   %     idle mW   %
+=============================  ========  ====  ========  ====
+SRAM macros (estimate)         30.862    41.5  0.003     0.0
+clock buffers and inverters    17.999    24.2  15.178    57.2
+clock gates                    0.221     0.3   0.183     0.7
+register clock pins            16.209    21.8  11.154    42.0
+registers, rest                1.057     1.4   0.004     0.0
+combinational logic            7.938     10.7  0.005     0.0
+hold and delay cells           0.066     0.1   0.000     0.0
+total                          74.353    100   26.527    100
+=============================  ========  ====  ========  ====
+
+On core_clk 3,729 of 5,693 registers (65.5%) are behind one of the 103
+clock gates; the bus clocks and cfg_clk have none. From the clock-gate check
+(make check-clock-gates, build/checks/clock_gates/duty.txt), 571.7 of the
+3,742 gated register bits are clocked at an average core edge of the
+workload and 4.9 at idle.
+
+Nearly all of the power sits where a change in place may not go: the SRAMs,
+the clock trees (kept by the frozen check) and the registers' clock pins. An
+in-place change can reach the combinational logic (7.94 mW, of which buffers
+carry 5.38 mW) and the hold and delay cells (0.066 mW).
+
+The recovery
+------------
+
+eco2/recover.tcl loads release 1.1's final database with its own extraction,
+both modes at the three corners, as the flow's change stages do.
+
+* Hold and delay cells, most hold slack first, are taken out one at a time
+  (their loads moved onto their input net) and kept out only if every load
+  keeps 0.06 ns of hold slack and the input net's driver 0.30 ns of setup
+  slack in every scene; otherwise the cell is put back. The input net keeps
+  its extracted parasitics, which do not reach the moved loads, so the loads
+  are timed as if at the driver's pin, which can only understate their hold
+  slack.
+* Logic cells, largest first, one drive step a pass for three passes, get the
+  next smaller master of their family (the same name but the drive, the same
+  signal pins, no wider, not dont_use) where every path through them keeps
+  0.30 ns of setup slack, the output slew stays within the flow's 1 ns, and
+  the hold slack of their input drivers' other loads stays above 0.06 ns or
+  does not fall. Registers, clock gates, latches and every cell on a clock
+  net keep their masters.
+* A resized cell that drives a pin over a slew, capacitance or fanout limit
+  takes back its first master.
+* A smaller drive is no wider and keeps its origin, so no cell moves. The nets
+  of resized cells (whose pins moved) and of removed cells lose their wires
+  and are routed again, with the antenna repair of the closing change.
+
+Then the stages of release 1.1's change run unchanged on the result: the
+extraction, eco/repair.tcl (setup sizing below 0.05 ns, hold to 0.03 ns),
+flow/final.tcl, the GDS, and the hand-off from the clock pins (make
+handoff-pins). make eco2 runs them in build/eco2/flow.
+
+Goals
+-----
+
+The goals of signoff/khovsgol_sf_eco2.toml were set before the first run.
+The saving was estimated from sign-off's instance table of release 1.1 and
+a count of the change on release 1.0's routed database (eco2/recover.tcl
+stopped after its selection): 1,719 cells resized, whose internal power of
+0.30 mW would fall by 0.14 mW if it scales with cell area, and 60 hold cells
+removed, 0.001 mW. Less a third for the other database, the saving was set
+at 0.10 mW.
+
+=========================  ===========  ==========================================
+figure                     bound        derivation
+=========================  ===========  ==========================================
+power_mw                   max 74.25    74.353 less the estimated 0.10 mW
+combinational_power_mw     max 7.905    8.005 (sign-off's figure) less 0.10 mW
+cell_area_um2              max 805,844  release 1.1's
+setup_slack_ns             min 0.030    release margin, slow corner
+hold_slack_ns              min 0.010    release margin, both modes, 3 corners
+cells_moved                max 0        every cell keeps its origin
+cells_resized              max 2,500    1,719 counted, with a margin
+cells_removed              max 120      60 counted, doubled
+cells_added                max 40       repair's hold cells and diodes
+nets_rerouted              max 7,000    about 2.6 nets a resized cell, and the
+                                        router's neighbours
+=========================  ===========  ==========================================
+
+The power goals stand as set. The bounds on cells removed and added were
+missed by the first run (206 and 105, section The first run), because the
+count came from another database and the antenna repair was not counted. For
+the runs after it they were set again from the first run's own counts:
+cells_removed at most 220 and cells_added at most 130.
+
+The first run
+-------------
+
+``make eco2 THREADS=8``, 2026-12-23 12:41 to about 13:30 UTC, on release
+1.1's final database rebuilt that day (build/eco1/flow).
+
+==========================================  ============  =========================
+stage                                       took          result
+==========================================  ============  =========================
+recovery: selection                         23 min        206 of 419 hold and delay
+                                                          cells removed, 2,284
+                                                          cells resized (2,596,
+                                                          1,031 and 257 in three
+                                                          passes, 350 restored on
+                                                          limits), 4,301 nets to
+                                                          route
+recovery: routing and antennas              12 min        0 routing violations,
+                                                          101 diodes in three
+                                                          rounds
+extraction, repair                          about 5 min   8 cells resized for
+                                                          setup, 4 hold cells
+                                                          added
+final views, GDS, hand-off from the pins    about 10 min
+==========================================  ============  =========================
+
+The extraction of the recovered database read -0.518 ns of setup at the slow
+corner in the functional mode, which the repair's sizing brought to +0.054
+ns. Hold ended at +0.031 ns (fast corner, shift), within the release margin.
+Standard-cell area fell from 805,844 to 785,719 um2, and the hold and delay
+cells from 419 to 190 (0.39% of the area).
+
+The final database breaks three electrical limits, which sign-off's
+electrical check does not allow:
+
+* slew at SRAM inputs over their 0.6 ns limit, up to 0.85 ns at
+  g_way[6].u_sram.u_macro/B_BIST_DIN[12], twelve pins;
+* fanout 9 at two drivers (_60247_ and place30971), whose nets took over the
+  loads of a removed hold cell;
+* capacitance 0.32 pF at place30784 against 0.30 pF.
+
+The estimates in the selection are the cause. A removed cell's loads were
+timed without wire (the early view that hold needs, but an optimistic one for
+slew and setup), and no fanout count was made when a hold cell's loads joined
+its input net. A resized cell was checked against a 1 ns slew target, not an
+SRAM pin's 0.6 ns. The cells that were put back were timed without
+parasitics for the rest of the selection, since their output nets were made
+again.
+
+The second run
+--------------
+
+eco2/recover.tcl now keeps every hold cell whose loads include an SRAM pin
+or whose removal would give its input net more than eight loads, reads the
+start's parasitics again after the hold cells (so that cells put back get
+theirs), and gives no smaller drive to a cell that drives an SRAM pin.
+``make eco2 ECO2_DIR=build/eco2b THREADS=8`` ran from 13:30 UTC with that
+script.
+
+What needs RTL or a new clock tree
+----------------------------------
+
+These savings are out of reach of a change in place. The sizes are estimates
+from the two breakdowns and the clock-gate check's counts, for a later
+derivative.
+
+==============================================  ==========================================
+change                                          estimated saving
+==============================================  ==========================================
+open the defer queues' wait-set gates only      up to about 4.3 mW at load: 478 of the 572
+when a wait set holds the retiring entry        gated bits clocked per edge load nothing,
+(they open on every retirement and bus reset)   and the gated registers' clock pins draw at
+                                                most 5.16 mW
+gate the free-running lookup pipeline           up to 11.2 mW at idle (the clock pins of the
+registers on their valid bits (way slices,      2,236 ungated registers), little at load,
+tracker, decision stage, forward_words)         where a lookup enters every cycle
+read only the ways that a lookup needs          part of the SRAMs' 30.9 mW at load (ways 1
+                                                to 7 draw 3.1 to 3.5 mW each), an estimate
+                                                on the kit's Liberty
+smaller leaf buffers in the clock trees (no     about 4 mW at idle: 284 leaf sg13g2_buf_16
+RTL, but a new clock tree and its closure)      driving at most eight registers, 16.9 uW
+                                                each against about 2.3 uW for a buf_4
+==============================================  ==========================================
+
+State
+-----
+
+Release 1.2 is not signed off. Its sign-off configuration, the project's
+checks of release 1.2 and the hand-off from the pins are in place, and
+``make signoff`` builds and judges the three configurations. The recovery run
+of record, its sign-off with the kit's extra DRC rules, and the clean run
+from a fresh clone remain to be done.

@@ -4,12 +4,15 @@ ECO2_FLOW := $(ECO2_DIR)/flow
 # Release 1.2 is a power recovery on release 1.1's final database
 # (ECO1_FLOW), stage by stage in ECO2_FLOW: the recovery itself
 # (eco2/recover.tcl), its extraction, the repair of release 1.1 on what the
-# recovery left short (eco/repair.tcl), then the release's own final and GDS
-# steps, and the hand-off with models timed from the clock pins. The RTL is
+# recovery left short (eco/repair.tcl), its extraction, the drivers near a
+# slew or capacitance limit given a larger drive (eco2/limits.tcl), then the
+# release's own final and GDS steps, and the hand-off with models timed from the clock pins. The RTL is
 # release 1.1's, so its synthesis is the reference of the equivalence check.
 ECO2_INPUTS_edited := eco2/recover.tcl flow/views.tcl $(COMMON)
 ECO2_INPUTS_editedspef := flow/extract_eco.tcl $(COMMON)
 ECO2_INPUTS_repaired := eco/repair.tcl flow/views.tcl $(COMMON)
+ECO2_INPUTS_repairedspef := flow/extract_eco.tcl $(COMMON)
+ECO2_INPUTS_limited := eco2/limits.tcl flow/views.tcl $(COMMON)
 ECO2_INPUTS_final := flow/final.tcl flow/clock_report.tcl flow/views.tcl $(COMMON)
 ECO2_INPUTS_gds := flow/stream_gds.py
 ECO2_INPUTS_handoff = $(HANDOFF_PINS_INPUTS) $(COMMON)
@@ -46,8 +49,15 @@ $(ECO2_FLOW)/eco_repaired.odb: $(ECO2_FLOW)/edited.odb $(ECO2_FLOW)/edited.spef 
 	$(call eco2_openroad,eco/repair.tcl,repair)
 	cat $(ECO2_FLOW)/eco_repaired_timing.txt
 
-$(ECO2_FLOW)/final.odb: $(ECO2_FLOW)/eco_repaired.odb $(ECO2_FLOW)/final.inputs.sha
-	FINAL_DB=eco_repaired $(call eco2_openroad,flow/final.tcl,final)
+$(ECO2_FLOW)/eco_repaired.spef: $(ECO2_FLOW)/eco_repaired.odb $(ECO2_FLOW)/repairedspef.inputs.sha
+	EXTRACT_FROM=eco_repaired $(call eco2_openroad,flow/extract_eco.tcl,extract_repaired)
+
+$(ECO2_FLOW)/limited.odb: $(ECO2_FLOW)/eco_repaired.odb $(ECO2_FLOW)/eco_repaired.spef $(ECO2_FLOW)/limited.inputs.sha
+	$(call eco2_openroad,eco2/limits.tcl,limits)
+	cat $(ECO2_FLOW)/limits_pins.txt
+
+$(ECO2_FLOW)/final.odb: $(ECO2_FLOW)/limited.odb $(ECO2_FLOW)/final.inputs.sha
+	FINAL_DB=limited $(call eco2_openroad,flow/final.tcl,final)
 	cat $(ECO2_FLOW)/final_timing.txt
 
 $(ECO2_FLOW)/final.v $(ECO2_FLOW)/final.def: $(ECO2_FLOW)/final.odb ;

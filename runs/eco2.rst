@@ -10,8 +10,9 @@ reference is release 1.1's synthesis of its patched RTL. The release also
 writes its hand-off models from the clock pins (doc/integration.rst, section
 Clock pins in the models) and adds a clock-gate check of the project's own.
 
-This record is of the work up to the first two recovery runs. Release 1.2 is
-not signed off yet (section State).
+This record covers the three recovery runs, the last of which is the run of
+record, and that run's sign-off (section The run of record). The clean run
+from a fresh clone is recorded apart (section State).
 
 Where the power goes
 --------------------
@@ -72,9 +73,13 @@ both modes at the three corners, as the flow's change stages do.
   and are routed again, with the antenna repair of the closing change.
 
 Then the stages of release 1.1's change run unchanged on the result: the
-extraction, eco/repair.tcl (setup sizing below 0.05 ns, hold to 0.03 ns),
-flow/final.tcl, the GDS, and the hand-off from the clock pins (make
-handoff-pins). make eco2 runs them in build/eco2/flow.
+extraction and eco/repair.tcl (setup sizing below 0.05 ns, hold to 0.03 ns).
+The repaired database is extracted again, and eco2/limits.tcl (added for
+the third run, section The run of record) gives every driver over or within
+5% of a slew or capacitance limit the next larger drive of its family where
+the wider cell fits in the free sites to the right of its origin, and routes
+its nets again. flow/final.tcl, the GDS and the hand-off from the clock pins
+(make handoff-pins) follow. make eco2 runs them in build/eco2/flow.
 
 Goals
 -----
@@ -229,6 +234,154 @@ neither resized nor removed, so a removed hold cell's loads or a neighbour's
 new route are the likely cause. The goals check reported an error because
 the partial run has no area and bench figures.
 
+The run of record
+-----------------
+
+Both misses of the second run are at drivers that neither the recovery nor
+the repair touched: place31275 (sg13g2_buf_1 before
+g_way[4].u_sram.u_macro/B_BIST_DIN[13]) and place30784 (sg13g2_buf_1
+driving 0.24 pF of wire). Their own nets were not in the recovery's list;
+their wire capacitance rose from 0.048 to 0.053 pF and from 0.214 to 0.241
+pF (the flow's extraction of release 1.1 and of the second run, read with
+report_net), from the new routes of their neighbours, and the slew into
+place31275 rose from 1.238 to 1.277 ns. Both sat near their limits in
+release 1.1 already, and eco/repair.tcl mends timing, not limits. The flow's
+own limit report (report_check_types) gave the same figures as sign-off's:
+0.6103 ns against 0.5952, and 0.3156 pF against 0.300.
+
+The third run adds a stage after the repair: the repaired database's own
+extraction, then eco2/limits.tcl. It takes the 500 worst pins of the slew
+and of the capacitance check, and for each pin whose slack is under 5% of
+its limit gives its driver the next larger master of the family (for a
+slew, the driver's own input drivers next) where the wider cell fits in
+place, keeping the change only if the input drivers keep 0.05 ns of setup
+slack and the loads 0.03 ns of hold slack (or what they had). No cell moves:
+the stage stops with an error if one does. The nets of the changed cells
+are routed again with the antenna rounds of the other stages.
+
+``make eco2 ECO2_DIR=build/eco2b THREADS=8`` continued the second run's
+folder from its repaired database, 2026-12-23 15:44 to 15:57:50 UTC; the
+recovery and repair stages were not run again, since their inputs had not
+changed. The folder was then renamed build/eco2 (the first run's folder kept
+as build/eco2_run1), and ``make eco2`` found nothing to do there.
+
+=========================================  ============  =======================
+stage                                      took          result
+=========================================  ============  =======================
+extraction of the repaired database        under 1 min
+limits (eco2/limits.tcl)                   4 min         7 pins under the 5%
+                                                         margin; 6 buffers one
+                                                         drive up (5 buf_1 to
+                                                         buf_2, 1 buf_2 to
+                                                         buf_4), 12 nets routed
+                                                         again, 0 routing
+                                                         violations
+final views, GDS, hand-off from the pins   10 min
+=========================================  ============  =======================
+
+The stage's table (build/eco2/flow/limits_pins.txt, slack before and after,
+on the repaired extraction before the new routes):
+
+.. code-block:: text
+
+   pin                                          check            limit    before     after change
+   g_way[4].u_sram.u_macro/B_BIST_DIN[13]       slew            0.5952   -0.0151    0.2631 place31275
+   u_plru_sram.u_macro/B_BIST_DIN[6]            slew            0.5952    0.0081    0.2372 place31053
+   g_way[4].u_sram.u_macro/A_ADDR[5]            slew            0.5952    0.0083    0.0163 place30960
+   place30784/X                                 capacitance     0.3000   -0.0156    0.2844 place30784
+   g_way[3].u_sram.u_macro/A_DOUT[0]            capacitance     0.0640    0.0023    0.0023 none
+   place30794/X                                 capacitance     0.3000    0.0051    0.3051 place30794
+   place30801/X                                 capacitance     0.3000    0.0112    0.3112 place30801
+
+Two pins stay within the margin: g_way[4].u_sram.u_macro/A_ADDR[5], whose
+driver place30960 took one step and has no room for sg13g2_buf_4, nor its
+own driver place30959 for sg13g2_buf_8 (slack 0.016 ns of 0.595 ns, 2.7%),
+and the SRAM output g_way[3].u_sram.u_macro/A_DOUT[0], whose driver is the
+macro (2.3 fF of 64 fF, as in release 1.1).
+
+Sign-off on the run of record, ``signoff run signoff/khovsgol_sf_eco2.toml
+-j 7 --out build/signoff/eco2 --record``, 15:59:09 to 16:12:46 UTC, beside the
+start of the clean run (runs/signoff_eco2.txt):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 129 s
+   PASS  slack        30 of 30 items passed, 132 s
+   PASS  frozen       7 of 7 items passed, 270 s
+           note: placement: frozen.except allows 206 changes
+   PASS  power        6 of 6 items passed, 366 s
+   PASS  goals        13 of 13 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 73 s
+   SIGNOFF PASS khovsgol_sf_eco2: 32 passed; not applicable: levels, record
+
+The release bars (--release) were not part of this run; the clean run adds
+them.
+
+=========================  ===========  ===============  ===============
+figure                     goal         release 1.1      release 1.2
+=========================  ===========  ===============  ===============
+power_mw                   max 74.25    74.353           74.118
+combinational_power_mw     max 7.905    8.005            7.761
+cell_area_um2              max 805,844  805,844          788,809
+setup_slack_ns             min 0.030    0.0656           0.0447
+hold_slack_ns              min 0.010    0.0323           0.0311
+cells_moved                max 0        -                0
+cells_resized              max 2,500    -                2,041
+cells_removed              max 220      -                206
+cells_added                max 40       -                4
+nets_rerouted              max 8,500    -                7,206
+=========================  ===========  ===============  ===============
+
+The saving is 0.235 mW (0.32%) against the goal's 0.10 mW. The power goal
+was met as first set; the bounds on cells removed and nets rerouted are the
+ones set again after the first run (section Goals).
+
+Timing by mode and corner, sign-off's worst slack in ns:
+
+=====  =======  ==============  ==============  ==============  ==============
+mode   corner   setup, 1.1      setup, 1.2      hold, 1.1       hold, 1.2
+=====  =======  ==============  ==============  ==============  ==============
+func   slow     0.0656          0.0447          0.1195          0.1197
+func   typical  1.3197          1.2698          0.0323          0.0322
+func   fast     2.4130          2.3894          0.0334          0.0319
+shift  slow     16.358          16.126          0.1197          0.1198
+shift  typical  17.085          17.035          0.0323          0.0321
+shift  fast     18.212          18.180          0.0327          0.0311
+=====  =======  ==============  ==============  ==============  ==============
+
+Setup at the slow corner fell from +0.057 ns in the second run to +0.045 ns
+in the third: a larger buffer loads its driver's path more.
+
+Power by group, before and after (make power-groups on each database:
+sign-off's instance table for the workload, the project's idle run for idle;
+SRAM figures are estimates on the kit's Liberty):
+
+=============================  ============  ============  ============  ============
+group                          load, 1.1     load, 1.2     idle, 1.1     idle, 1.2
+=============================  ============  ============  ============  ============
+SRAM macros (estimate)         30.862        30.861        0.003         0.003
+clock buffers and inverters    17.999        18.006        15.178        15.185
+clock gates                    0.221         0.221         0.183         0.183
+register clock pins            16.209        16.212        11.154        11.154
+registers, rest                1.057         1.056         0.004         0.004
+combinational logic            7.938         7.709         0.005         0.004
+hold and delay cells           0.066         0.052         0.000         0.000
+total                          74.353        74.118        26.527        26.534
+=============================  ============  ============  ============  ============
+
+The saving is in combinational logic (-0.229 mW) and hold and delay cells
+(-0.014 mW). Idle power did not fall: at idle only the clock network draws,
+and its buffers read 7 uW more on the new extraction (coupling of the
+rerouted nets next to clock wires).
+
+The project's checks on the run of record, with make's ECO2_CHECK_VARS
+(build/checks/eco2), all PASS: hold-typical (+0.032 ns in both modes on the
+flow's extraction), hold-area (215 hold repair cells, 0.45% of standard-cell
+area; 190 in the hold list, 0.39%), skew, xprop (RTL and netlist, 847
+samples each), scan-shift, the read-back from the clock pins, and the
+clock-gate check (workload and idle). Their failing cases were not run again
+on this database; CI runs the clock-gate check's.
+
 What needs RTL or a new clock tree
 ----------------------------------
 
@@ -257,11 +410,8 @@ RTL, but a new clock tree and its closure)      driving at most eight registers,
 State
 -----
 
-Release 1.2 is not signed off. The two electrical misses of the second run
-must be mended in eco2/recover.tcl (the drivers' capacitance and the SRAM
-pins' slew after a hold cell's removal, judged on the routed database) before
-the run of record. Its sign-off configuration, the project's
-checks of release 1.2 and the hand-off from the pins are in place, and
-``make signoff`` builds and judges the three configurations. The recovery run
-of record, its sign-off with the kit's extra DRC rules, and the clean run
-from a fresh clone remain to be done.
+The recovery run of record is signed off (SIGNOFF PASS, 32 checks) and the
+project's checks pass on it. Release 1.2's views in views/release_1_2/ are
+its hand-off, written from the clock pins. The kit's extra DRC rules on its
+GDS and the clean run of the three configurations from a fresh clone are
+recorded in the README and in the record of release 1.2's clean run.

@@ -29,3 +29,18 @@ khovsgol_sf_eco1,setup_slack_ns,0.065605
 khovsgol_sf_eco1,synth_cells,41394
 khovsgol_sf_eco1,timed_endpoints,26144
 khovsgol_sf_eco1,wire_length_um,4.257e+06
+khovsgol_sf_eco2,bench_lookups_per_kcycle,1000
+khovsgol_sf_eco2,bench_result_latency_cycles,6
+khovsgol_sf_eco2,cell_area_um2,788809
+khovsgol_sf_eco2,core_area_um2,3.29306e+06
+khovsgol_sf_eco2,die_area_um2,3.32416e+06
+khovsgol_sf_eco2,excepted_endpoints,328
+khovsgol_sf_eco2,exceptions,10
+khovsgol_sf_eco2,hold_slack_ns,0.031149
+khovsgol_sf_eco2,max_delays_ns,48.47
+khovsgol_sf_eco2,period_ns,8.47
+khovsgol_sf_eco2,power_mw,74.1179
+khovsgol_sf_eco2,setup_slack_ns,0.04474
+khovsgol_sf_eco2,synth_cells,41394
+khovsgol_sf_eco2,timed_endpoints,26146
+khovsgol_sf_eco2,wire_length_um,4.25529e+06

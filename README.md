@@ -2,13 +2,13 @@
 
 khovsgol-sf is one slice of the inclusive snoop filter of a dual-bus server chipset hub. It looks up one request per core cycle, from either processor bus, in an 8-way, 512-set filter held in nine two-port SRAMs, and tracks every line in flight in a tracker of flip-flops. The block is built flat in IHP SG13G2 at 118 MHz, with about 31,000 cells besides the SRAMs, and is handed to chip integration as GDS, netlist, abstract LEF and Liberty timing models (doc/integration.rst).
 
-<img src="runs/eco1_routed.png" alt="Release 1.1, routed" width="450">
+<img src="runs/eco2_routed.png" alt="Release 1.2, routed" width="450">
 
 ## Release 1.2, in progress
 
 Release 1.2 is a power recovery on release 1.1's final database: the same function, placement, pins, outline and clock trees, with hold and delay cells that no hold check needs taken out and logic cells with slack to spare given a smaller drive (eco2/recover.tcl, `make eco2`). Its models are written from the clock pins (`make handoff-pins`), so that they no longer count the boundary's sg13g2_buf_2 into every clock arc, and its read-back times the block from its pins and fails on release 1.1's models. A clock-gate check of the project's own (`make check-clock-gates`) catches the corrected-error counter's gate held open, the mutant that sign-off's bench cannot see, and is a [[fault]] of release 1.2's configuration, signoff/khovsgol_sf_eco2.toml. The interface document now gives the core edge at which a register write takes effect (section Register port).
 
-Release 1.2 is not signed off. The first recovery run cut standard-cell area from 805,844 to 785,719 um2 and hold and delay cells from 419 to 190, with setup +0.054 ns and hold +0.031 ns, but left SRAM input slews, two fanouts and one capacitance over their limits; the script was mended and run again (runs/eco2.rst). Release 1.1 draws 74.353 mW under the workload and 26.527 mW at idle, nearly all of it in the SRAMs, the clock trees and the registers' clock pins, which an in-place change may not touch (runs/power_release_1_1.rst). Open: the recovery run of record and its sign-off, the kit's extra DRC rules on its GDS, the clean run of the three configurations, and the RTL savings for a later derivative (gating the defer queues' wait sets, which open on every retirement, and the free-running lookup pipeline registers; smaller clock-tree leaf buffers).
+Release 1.2's recovery run of record is signed off on its own (SIGNOFF PASS, 32 checks, runs/signoff_eco2.txt; runs/eco2.rst): 74.118 mW against release 1.1's 74.353 (goal at most 74.25), standard-cell area 788,809 um2 against 805,844, 206 hold and delay cells removed, 2,041 cells resized, none moved, setup +0.0447 ns and hold +0.0311 ns. Nearly all of the power sits in the SRAMs, the clock trees and the registers' clock pins, which an in-place change may not touch (runs/power_release_1_1.rst). Open: the kit's extra DRC rules on its GDS, the clean run of the three configurations, and the RTL savings for a later derivative (gating the defer queues' wait sets, which open on every retirement, and the free-running lookup pipeline registers; smaller clock-tree leaf buffers).
 
 ## Release 1.1
 
@@ -55,7 +55,7 @@ The test command is `make test`, which `.ci/run` calls after installing pytest a
 | `make gds`, `make handoff` | release 1.0 from synthesis to GDS and its hand-off views in build/flow (about 2 hours at eight threads) |
 | `make eco1-src`, `eco1-bench`, `eco1-synth` | release 1.1's patched sources in build/eco1/src, its bench runs, and the release's synthesis script on the patched RTL |
 | `make eco1` | release 1.1 in build/eco1/flow from release 1.0's final database: the edit (eco/edit.tcl), its extraction, the repair (eco/repair.tcl), final views, GDS and hand-off views with derated models; `make eco1-views` copies the views into views/release_1_1/, `make eco1-image` draws runs/eco1_routed.png, `make eco1-change-paths` reports the change's endpoints |
-| `make eco2` | release 1.2 in build/eco2/flow from release 1.1's final database: the recovery (eco2/recover.tcl), its extraction, release 1.1's repair script, final views, GDS and the hand-off from the clock pins; `make eco2-views` copies the views into views/release_1_2/ |
+| `make eco2` | release 1.2 in build/eco2/flow from release 1.1's final database: the recovery (eco2/recover.tcl), its extraction, release 1.1's repair script, the limit stage (eco2/limits.tcl) on the repaired extraction, final views, GDS and the hand-off from the clock pins; `make eco2-views` copies the views into views/release_1_2/ |
 | `make signoff` | the three releases from a clean checkout: release 1.0, release 1.1 on its final database and release 1.2 on release 1.1's, side by side where they can be (`make -j3` inside, each tool at its pinned thread count), each configuration's sign-off run and the project's checks on each database; `SIGNOFF_FLAGS=--release` adds the release bars |
 | `make power-idle`, `power-groups` | release 1.1's power at idle from the project's own activity run, and power by group at load (sign-off's table) and at idle |
 | `make check-clock-gates`, `check-handoff-readback-pins`, `check-handoff-pin-drives` | release 1.2's own checks; each has a `-fails` target that shows it failing on a bad input |

@@ -138,6 +138,11 @@ scheme = "qualified"
 from = ["cfg_we", "cfg_addr", "cfg_wdata", "core_rdata"]
 reason = "held stable while the synchronized request or acknowledge level is high"
 
+# The kit's extra rules, which a release of over 10,000 cells leaves out, ran
+# once on the release 1.2 GDS of the run of record (a copy of this
+# configuration with extra_rules = true, --only drc -j 4): 862 rules, no
+# marker, 1,274 s (runs/drc_extra_rules.rst). They are left out here for the
+# time of the clean run; set extra_rules = true to run them again.
 [decks]
 extra_rules = false
 

@@ -8,7 +8,7 @@ khovsgol-sf is one slice of the inclusive snoop filter of a dual-bus server chip
 
 Release 1.2 is a power recovery on release 1.1's final database: the same function, placement, pins, outline and clock trees, with hold and delay cells that no hold check needs taken out and logic cells with slack to spare given a smaller drive (eco2/recover.tcl, `make eco2`). Its models are written from the clock pins (`make handoff-pins`), so that they no longer count the boundary's sg13g2_buf_2 into every clock arc, and its read-back times the block from its pins and fails on release 1.1's models. A clock-gate check of the project's own (`make check-clock-gates`) catches the corrected-error counter's gate held open, the mutant that sign-off's bench cannot see, and is a [[fault]] of release 1.2's configuration, signoff/khovsgol_sf_eco2.toml. The interface document now gives the core edge at which a register write takes effect (section Register port).
 
-Release 1.2's recovery run of record is signed off on its own (SIGNOFF PASS, 32 checks, runs/signoff_eco2.txt; runs/eco2.rst): 74.118 mW against release 1.1's 74.353 (goal at most 74.25), standard-cell area 788,809 um2 against 805,844, 206 hold and delay cells removed, 2,041 cells resized, none moved, setup +0.0447 ns and hold +0.0311 ns. Nearly all of the power sits in the SRAMs, the clock trees and the registers' clock pins, which an in-place change may not touch (runs/power_release_1_1.rst). Open: the kit's extra DRC rules on its GDS, the clean run of the three configurations, and the RTL savings for a later derivative (gating the defer queues' wait sets, which open on every retirement, and the free-running lookup pipeline registers; smaller clock-tree leaf buffers).
+Release 1.2's recovery run of record is signed off on its own (SIGNOFF PASS, 32 checks, runs/signoff_eco2.txt; runs/eco2.rst): 74.118 mW against release 1.1's 74.353 (goal at most 74.25), standard-cell area 788,809 um2 against 805,844, 206 hold and delay cells removed, 2,041 cells resized, none moved, setup +0.0447 ns and hold +0.0311 ns. Nearly all of the power sits in the SRAMs, the clock trees and the registers' clock pins, which an in-place change may not touch (runs/power_release_1_1.rst). The kit's extra DRC rules ran once on its GDS: 862 rules, no marker, 1,274 s (runs/drc_extra_rules.rst). Open: the clean run of the three configurations, and the RTL savings for a later derivative (gating the defer queues' wait sets, which open on every retirement, and the free-running lookup pipeline registers; smaller clock-tree leaf buffers).
 
 ## Release 1.1
 

@@ -412,6 +412,9 @@ State
 
 The recovery run of record is signed off (SIGNOFF PASS, 32 checks) and the
 project's checks pass on it. Release 1.2's views in views/release_1_2/ are
-its hand-off, written from the clock pins. The kit's extra DRC rules on its
-GDS and the clean run of the three configurations from a fresh clone are
-recorded in the README and in the record of release 1.2's clean run.
+its hand-off, written from the clock pins. The kit's extra DRC rules ran on
+its GDS with no marker (runs/drc_extra_rules.rst). The clean run of the three
+configurations from a fresh clone of 703f7a4 rebuilt this database byte for
+byte, but release 1.2's sign-off in it failed the record check, since that
+commit lacked the recorded figures (runs/release_1_2.rst); a clean run in one
+piece of a later commit remains.

@@ -48,3 +48,4 @@ eco1,2557e82,final,32,41403,32670,2222.40 x 1481.76,0.066,0.000,0.032,0,0,,eco1.
 release_1_1_base,e2b3956,final,32,41337,32567,2222.40 x 1481.76,0.066,0.000,0.032,0,0,,release_1_1.rst
 release_1_1,2557e82,final,32,41403,32670,2222.40 x 1481.76,0.066,0.000,0.032,0,0,,release_1_1.rst
 eco2,2557e82,final,32,41394,32659,2222.40 x 1481.76,0.045,0.000,0.031,0,0,,eco2.rst
+release_1_2_clean,2557e82,final,32,41394,32659,2222.40 x 1481.76,0.045,0.000,0.031,0,0,,release_1_2.rst

@@ -57,7 +57,7 @@ STAMP_routed := $(FINAL_FROM)
 STAMP_final := $(FINAL_DB)
 INPUTS_final := flow/final.tcl flow/clock_report.tcl flow/views.tcl $(COMMON)
 INPUTS_gds := flow/stream_gds.py
-INPUTS_handoff := flow/handoff.tcl flow/datasheet.py $(COMMON)
+INPUTS_handoff = $(HANDOFF_PINS_INPUTS) $(COMMON)
 
 .PHONY: all synth floorplan scan pdn place_global place_detail place stitch cts repair global_route detail_route eco close \
 	close2 final gds handoff views image routed_image check-floorplan check-floorplan-fails signoff clean-flow FORCE
@@ -158,21 +158,14 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/gds.inputs.sha
 	tail -3 $(FLOW_DIR)/stream_gds.log
 
 # the views for chip integration: GDS, DEF, netlist, abstract LEF, and for
-# each corner a Liberty timing model, the SPEF and the SDC of both modes, and
-# the port timing data sheet from the timing models
+# each corner a Liberty timing model with the block's derates, timed from the
+# clock pins as the chip drives them, the SPEF and the SDC of both modes, and
+# the port timing data sheet from the timing models (mk/handoff_pins.mk)
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_PASS ?= sixth full pass, closing change run twice
+HANDOFF_PASS ?= release 1.3 full run
 export HANDOFF_PASS
 $(FLOW_DIR)/handoff/manifest.sha256: $(FLOW_DIR)/final.gds $(FLOW_DIR)/handoff.inputs.sha
-	mkdir -p $(FLOW_DIR)/handoff
-	for corner in $(HANDOFF_CORNERS); do for mode in func shift; do \
-	    HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode $(OPENROAD) -log $(FLOW_DIR)/handoff_$${mode}_$$corner.log \
-	        flow/handoff.tcl > /dev/null || { tail -20 $(FLOW_DIR)/handoff_$${mode}_$$corner.log; exit 1; }; \
-	done; done
-	python3 flow/datasheet.py --pass-name "$(HANDOFF_PASS)" --out $(FLOW_DIR)/handoff/$(DESIGN)_datasheet.txt \
-	    $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(FLOW_DIR)/handoff/$(DESIGN)_$(corner).lib)
-	cd $(FLOW_DIR)/handoff && sha256sum $(DESIGN).* $(DESIGN)_* > manifest.sha256
-	cat $@
+	$(MAKE) handoff-pins FLOW_DIR=$(FLOW_DIR)
 
 # the committed hand-off views (views/): the abstract LEF, each corner's
 # Liberty timing model and the port timing data sheet, copied from the
@@ -189,7 +182,8 @@ runs/routed.png: $(FLOW_DIR)/final.gds flow/routed_image.py
 $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb ;
 
 # both the sign-off run and the project's own checks run, whichever fails
-SIGNOFF_CHECKS := check-hold-typical check-hold-area check-skew check-xprop check-scan-shift check-handoff-readback
+SIGNOFF_CHECKS := check-hold-typical check-hold-area check-skew check-xprop check-scan-shift \
+	check-handoff-readback-pins check-clock-gates
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures
@@ -197,32 +191,8 @@ SIGNOFF_FLAGS ?=
 # sign-off's parallel jobs, set apart from the flow's pinned THREADS
 SIGNOFF_JOBS ?= 8
 
-# Release 1.0 and release 1.1, the ECO on release 1.0's database: each
-# configuration's sign-off run and the project's checks on each database,
-# whichever fails. The parts run side by side (make -j3): release 1.0's
-# GDS, hand-off and sign-off beside the ECO, which needs only release 1.0's
-# final database, and release 1.1's sign-off beside release 1.2's recovery
-# in the same way. Each tool keeps its pinned thread count, so the results are
-# those of a run one after the other. Release 1.1's models carry the block's
-# derates, so its read-back runs with derates on.
-ECO1_CHECK_VARS = CHECK_DB=build/eco1/flow/final.odb CHECK_NETLIST=build/eco1/flow/final.v \
-	XPROP_NETLIST=build/eco1/flow/synth.v XPROP_RTL=build/eco1/src/rtl \
-	HOLD_CELL_LIST=build/eco1/flow/hold_cells.txt READBACK_HANDOFF=build/eco1/flow/handoff \
-	READBACK_FLOW=build/eco1/flow CHECKS_BUILD=build/checks/eco1
-ECO1_SIGNOFF_CHECKS := check-hold-typical check-hold-area check-skew check-xprop check-scan-shift \
-	check-handoff-readback-derated
-# Release 1.2, the power recovery on release 1.1's database, the same way.
-# Its models are written from the clock pins, and its read-back times the
-# block from them.
-ECO2_CHECK_VARS = CHECK_DB=build/eco2/flow/final.odb CHECK_NETLIST=build/eco2/flow/final.v \
-	XPROP_NETLIST=build/eco1/flow/synth.v XPROP_RTL=build/eco1/src/rtl \
-	HOLD_CELL_LIST=build/eco2/flow/hold_cells.txt READBACK_HANDOFF=build/eco2/flow/handoff \
-	READBACK_FLOW=build/eco2/flow CHECKS_BUILD=build/checks/eco2
-ECO2_SIGNOFF_CHECKS := check-hold-typical check-hold-area check-skew check-xprop check-scan-shift \
-	check-handoff-readback-pins check-clock-gates
-.PHONY: signoff-release signoff-eco1 signoff-eco2
-signoff:
-	$(MAKE) -k -j3 signoff-release signoff-eco1 signoff-eco2
+.PHONY: signoff-release
+signoff: signoff-release
 # sign-off and the project's checks of one configuration side by side, the
 # sign-off output kept in a file of its own and shown when both have ended
 define signoff_and_checks
@@ -235,12 +205,6 @@ exit $$status
 endef
 signoff-release: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(FLOW_DIR)/handoff/manifest.sha256
 	$(call signoff_and_checks,signoff/khovsgol_sf.toml,full,$(SIGNOFF_CHECKS))
-signoff-eco1: build/eco1/flow/synth.v build/eco1/flow/final.gds build/eco1/flow/final.v \
-	    build/eco1/flow/handoff/manifest.sha256
-	$(call signoff_and_checks,signoff/khovsgol_sf_eco1.toml,eco1,$(ECO1_SIGNOFF_CHECKS) $(ECO1_CHECK_VARS))
-signoff-eco2: build/eco1/flow/synth.v build/eco2/flow/final.gds build/eco2/flow/final.v \
-	    build/eco2/flow/handoff/manifest.sha256
-	$(call signoff_and_checks,signoff/khovsgol_sf_eco2.toml,eco2,$(ECO2_SIGNOFF_CHECKS) $(ECO2_CHECK_VARS))
 
 image: runs/placed.png
 runs/placed.png: $(FLOW_DIR)/placed.odb flow/layout_image.py

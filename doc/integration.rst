@@ -73,7 +73,9 @@ The requirements give no typical window, so the typical corner takes the union
 of the slow and fast windows. Within one clock the uncertainty is 0.25 ns for
 setup and 0.05 ns for hold. Every corner is timed with 5% on-chip variation
 derates on cell and net delays. The kit's fast SRAM views are characterized at
--55 C and are used as they are at the fast corner.
+-55 C and are used as they are at the fast corner. The standard cells are timed
+with the flow platform's Liberty, revision 0.1.3, which sign-off reads, and not
+with the kit's own revision 0.1.4.
 
 The clock trees inside the block are built for these windows
 (doc/specification.rst, section Clock trees). The data sheet lists the
@@ -256,6 +258,9 @@ once fsbN_req_ready is seen high, which is after the initialization sweep
 A core reset after power-up empties the filter. Before the hub sends requests
 after it, the hub must:
 
+- wait until the data of every read whose defer reply was left in a bus port's
+  output register has been installed or dropped, because such a reply counts
+  as released
 - write back and invalidate every cache on both buses
 - end every deferred transaction that the block had not released
 - deliver or discard every memory completion of a read taken before the reset.

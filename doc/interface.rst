@@ -75,7 +75,7 @@ bist_we                       in     1      write the selected SRAM
 bist_re                       in     1      read the selected SRAM
 bist_addr                     in     9      word address
 bist_wdata                    in     32     write data, bits 31:16 unused for select 8
-bist_rdata                    out    32     read data
+bist_rdata                    out    32     read data, bits 31:16 read 0 for select 8
 ============================  =====  =====  ===========================================
 
 Register port (clock cfg_clk)
@@ -284,7 +284,9 @@ A bus whose read is refused for tracker or snoop-queue room holds a
 *reservation*. It is cleared when a read of that bus is admitted or while that
 bus is in reset. A reservation never blocks its own bus, so when both buses
 hold one each needs room for two reads and the first to find it goes in.
-Refusal for the defer-reply queue sets no reservation.
+Refusal for the defer-reply queue sets no reservation. A read that gives RETRY
+for a conflict with a read of its own bus (Decision, step 1) sets no
+reservation and clears none, even when room is short.
 
 Stages and timing
 -----------------
@@ -308,7 +310,9 @@ edge  what happens to a request taken at edge 0 on bus N
 
 Arbitration. The head of bus N is the oldest request in its skid queue, or,
 when the skid queue is empty, the request in its port register. When both heads
-are present the bus that was not chosen last is chosen. A head that is not
+are present the bus that was not chosen last is chosen. The grant of every
+cycle counts, also one with a single head, and after a core reset bus 1 counts
+as chosen last, so bus 0 goes first. A head that is not
 chosen stays (a port-register head is written into the skid queue). Exactly one
 request enters the issue register in each cycle that has a head, so the
 pipeline takes one lookup per cycle across both buses and never stalls.
@@ -371,13 +375,15 @@ cycles; the count is not fixed.
 
 The block takes a request at the first cfg_clk edge at which reg_req is high,
 reg_ack is low and the acknowledge of the previous access has been seen low
-(four cfg_clk cycles after a register-port reset at the earliest). A write
+(after a register-port reset, at edge d+6 at the earliest when rst_cfg_n is
+first sampled high at cfg_clk edge d). A write
 takes effect at the third core_clk edge after that cfg_clk edge, counting only
 core edges that come strictly later, because the request passes a two-flop
 synchronizer and the access is made in the cycle after it. When the request
 reaches the synchronizer too close to a core edge to be sampled there, the
-write takes effect one core edge later, at the fourth. A read takes the
-register's value at the same core edge. A testbench with ideal clocks that
+write takes effect one core edge later, at the fourth. A read samples the
+register at the same core edge and takes the value held before that edge.
+A testbench with ideal clocks that
 never puts a core edge at the same time as a cfg_clk edge sees the third edge
 every time.
 
@@ -462,8 +468,10 @@ error is a corrected error and the tree is taken as 0.
 An admitted lookup that does not give RETRY writes back, at L5, every way that
 it changes and every way and pseudo-LRU word in which it found an error, with
 correct check bits (an uncorrectable word is written as the all-zero word, and a
-state code 3 is written as OWNED). Every admitted read that is not retried
-writes its pseudo-LRU word. Only such a
+state code 3 is written as OWNED). A way counts as changed when its tag,
+presence bits or state change, with code 3 taken as OWNED, so a word that is
+left unchanged and holds no error keeps a stored code 3 and its bits 31:28.
+Every admitted read that is not retried writes its pseudo-LRU word. Only such a
 lookup counts the errors it found. A lookup within four of an older lookup to
 the same set sees that lookup's update in place of the SRAM word, and errors in
 a word that is replaced are not counted. So every error is counted once, by the
@@ -496,11 +504,19 @@ Each reset passes a two-flop synchronizer in its own domain. While a domain is
 in reset no port on that domain accepts a transfer and its valid outputs are 0.
 
 Core reset. rst_core_n clears the tracker, the queues, the pipeline, the
-register file and the counters, and starts the initialization sweep. Requests
-taken before or while the core is in reset get no result, deferred IDs already
-queued are never released and queued snoops are never sent. A defer reply or
-snoop already in a bus port's output register stays there until the bus takes
-it, because that register is on the bus clock and only a bus reset clears it. Because the filter
+register file and the counters, and starts the initialization sweep. When
+rst_core_n is first sampled low at edge a, the bus port registers load no
+result, defer reply or snoop from edge a+2 on, and what they already hold
+stays. A result loaded at edge a+1 or before is therefore still shown on
+fsbN_rsp, and a defer reply or snoop stays in its output register until the bus
+takes it, because that register is on the bus clock and only a bus reset
+clears it. Every other request taken before or while the core is in reset gets
+no result, deferred IDs still queued are never released and queued snoops are
+never sent. A defer reply left in an output register counts as released, so the
+hub must invalidate the caches only after the data of that reply's read has
+been installed or dropped. Otherwise an agent that takes the reply after the
+invalidation installs a line that the emptied filter does not track. Because
+the filter
 restarts empty, the hub must, before it sends requests after a core reset,
 write back and invalidate the caches on both buses and end every deferred
 transaction that the block had not released. A core reset alone with caches
@@ -550,7 +566,8 @@ BIST
 BIST access is on core_clk. bist_en must be raised only while the block is idle
 (no request in flight, queues empty). bist_en is registered, so when it is
 sampled 1 at edge k both request readies are 0 after edge k+1 and stay 0 while
-it is 1. The SRAMs' BIST inputs are selected, and the lookup pipeline does not use
+it is 1. When it is sampled 0 at edge j, the readies are 1 again after edge
+j+1. The SRAMs' BIST inputs are selected, and the lookup pipeline does not use
 the SRAMs. bist_we writes bist_wdata to word bist_addr of SRAM bist_sel
 (bits 15:0 for the pseudo-LRU SRAM). bist_re reads it: the pins are registered
 at edge k, the SRAM is accessed at edge k+1, and the word is on bist_rdata after

@@ -2,13 +2,12 @@ CLOCK_GATES_BUILD ?= $(CHECKS_BUILD)/clock_gates
 CLOCK_GATES_JOBS ?= 4
 CLOCK_GATES_FAULT := checks/faults/corrected_gate_enable.patch
 
-# Release 1.1's RTL and bench as the patched copy names them. With
-# CLOCK_GATES_FRESH=1 the RTL is a copy made here from rtl/ and the ECO's RTL
-# patches, so that a change planted in rtl/ reaches the check.
-CLOCK_GATES_DESIGN ?= build/eco1/src/design.json
+# The RTL and bench that design.json names. With CLOCK_GATES_FRESH=1 the RTL
+# is a copy made here from rtl/, so that a change planted in rtl/ reaches the
+# check.
+CLOCK_GATES_DESIGN ?= design.json
 CLOCK_GATES_FRESH ?= 0
 CLOCK_GATES_SRC = $(CLOCK_GATES_BUILD)/src
-CLOCK_GATES_RTL_PATCHES = $(shell grep -l '^+++ b/rtl/' $(sort $(wildcard eco/*.patch)))
 ifeq ($(CLOCK_GATES_FRESH),1)
 CLOCK_GATES_RTL ?= $(addprefix $(CLOCK_GATES_SRC)/,$(RTL_FILES))
 else
@@ -24,18 +23,16 @@ CLOCK_GATES_PREPARE := $(if $(filter 1,$(CLOCK_GATES_FRESH)),clock-gates-src)
 clock-gates-src:
 	rm -rf $(CLOCK_GATES_SRC) && mkdir -p $(CLOCK_GATES_SRC)
 	cp -r rtl $(CLOCK_GATES_SRC)/
-	for patch in $(CLOCK_GATES_RTL_PATCHES); do \
-	    patch -s -p1 --no-backup-if-mismatch -d $(CLOCK_GATES_SRC) < $$patch || exit 1; done
 
 check-clock-gates: $(CLOCK_GATES_PREPARE)
-	@test -f $(CLOCK_GATES_DESIGN) || { echo "FAIL no $(CLOCK_GATES_DESIGN) (make eco1-src)"; exit 1; }
+	@test -f $(CLOCK_GATES_DESIGN) || { echo "FAIL no $(CLOCK_GATES_DESIGN)"; exit 1; }
 	python3 checks/clock_gates.py --rtl $(CLOCK_GATES_RTL) --bench $(CLOCK_GATES_BENCH) \
 	    --jobs $(CLOCK_GATES_JOBS) --work $(CLOCK_GATES_BUILD)
 
 # the corrected-error counter's gate held open in a copy of the same RTL
 CLOCK_GATES_FAILS = $(CLOCK_GATES_BUILD)/fails
 check-clock-gates-fails: $(CLOCK_GATES_PREPARE)
-	@test -f $(CLOCK_GATES_DESIGN) || { echo "FAIL no $(CLOCK_GATES_DESIGN) (make eco1-src)"; exit 1; }
+	@test -f $(CLOCK_GATES_DESIGN) || { echo "FAIL no $(CLOCK_GATES_DESIGN)"; exit 1; }
 	rm -rf $(CLOCK_GATES_FAILS) && mkdir -p $(CLOCK_GATES_FAILS)/rtl
 	cp $(CLOCK_GATES_RTL) $(CLOCK_GATES_FAILS)/rtl/
 	patch -s -p1 --no-backup-if-mismatch -d $(CLOCK_GATES_FAILS) < $(CLOCK_GATES_FAULT)

@@ -28,7 +28,7 @@ handoff-pins:
 # models count the buffer into every clock arc, and the failing run reads
 # them at the slow corner, where core_clk's share is 84 ps. Every path is
 # listed, because the pessimistic side of the buffer sorts first.
-READBACK_RELEASE11 ?= $(ECO1_FLOW)
+READBACK_RELEASE11 ?= build/eco1/flow
 
 .PHONY: check-handoff-readback-pins check-handoff-readback-pins-fails
 

@@ -3,8 +3,8 @@
 # table (flow/power_groups.py), for the idle run and for sign-off's workload.
 # The flow's files are read where they are and are not prerequisites, so
 # that these targets never start a stage of the flow.
-POWER_FLOW ?= $(ECO1_FLOW)
-POWER_SIGNOFF ?= build/signoff/eco1
+POWER_FLOW ?= $(FLOW_DIR)
+POWER_SIGNOFF ?= build/signoff/full
 POWER_HOLD_LIST ?= $(POWER_FLOW)/hold_cells.txt
 POWER_BUILD ?= build/power
 POWER_IDLE_DIR := $(POWER_BUILD)/idle

@@ -2,7 +2,7 @@
 # model written with and without it (flow/probe_clock_drive.tcl), and the
 # difference by kind of arc (flow/probe_clock_drive.py). PROBE_FLOW names the
 # database; the figures of record are in runs/clock_drive_probe.txt.
-PROBE_FLOW ?= $(ECO1_FLOW)
+PROBE_FLOW ?= $(FLOW_DIR)
 PROBE_DIR ?= $(CHECKS_BUILD)/probe_clock_drive
 PROBE_THREADS ?= 8
 

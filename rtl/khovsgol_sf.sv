@@ -286,6 +286,7 @@ module khovsgol_sf #(
   logic [3:0]  uncorrectable_count;
   logic        uncorrectable_seen;
   logic [5:0]  tracker_in_use;
+  logic        cfg_port_up;
   logic        cfg_req_level;
   logic        cfg_we;
   logic [7:0]  cfg_addr;
@@ -302,6 +303,7 @@ module khovsgol_sf #(
     .reg_wdata (reg_wdata),
     .reg_ack   (reg_ack),
     .reg_rdata (reg_rdata),
+    .port_up   (cfg_port_up),
     .req_level (cfg_req_level),
     .we        (cfg_we),
     .addr      (cfg_addr),
@@ -316,6 +318,8 @@ module khovsgol_sf #(
     .clk                 (core_clk),
     .rst                 (core_reset),
     .scan_en             (scan_en),
+    .rst_cfg_n           (rst_cfg_n),
+    .port_up             (cfg_port_up),
     .req_level           (cfg_req_level),
     .we                  (cfg_we),
     .addr                (cfg_addr),
@@ -348,6 +352,7 @@ module khovsgol_sf #(
   // tracker
   logic                       l4_admitted;
   logic                       l4_refused;
+  logic [3:1]                 refused;
   logic                       l4_deferred;
   logic                       l4_cancelled;
   logic [ENTRY_BITS-1:0]      l4_entry;
@@ -391,6 +396,7 @@ module khovsgol_sf #(
     .snoop_free           (snoop_free),
     .l4_admitted          (l4_admitted),
     .l4_refused           (l4_refused),
+    .refused              (refused),
     .l4_deferred          (l4_deferred),
     .l4_cancelled         (l4_cancelled),
     .l4_entry             (l4_entry),
@@ -585,6 +591,7 @@ module khovsgol_sf #(
     .plru_error           (plru_error),
     .l4_admitted          (l4_admitted),
     .l4_refused           (l4_refused),
+    .refused              (refused),
     .l4_deferred          (l4_deferred),
     .l4_cancelled         (l4_cancelled),
     .l4_entry             (l4_entry),

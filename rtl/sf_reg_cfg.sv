@@ -11,6 +11,7 @@ module sf_reg_cfg (
   output logic [31:0] reg_rdata,
 
   // handshake with the register file
+  output logic        port_up,
   output logic        req_level,
   output logic        we,
   output logic [7:0]  addr,
@@ -36,6 +37,10 @@ module sf_reg_cfg (
     .d  (ack_level),
     .q  (ack_sync)
   );
+
+  // The synchronizer's own output, so that it is low before rst_cfg_n can
+  // rise and rises after req_level has been cleared.
+  assign port_up = ~cfg_reset;
 
   // after a cfg reset, wait four cycles before a new request: an access cut
   // short by the reset can still raise its acknowledge up to three cycles

@@ -4,8 +4,10 @@ module sf_regfile #(
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
+  input  logic        rst_cfg_n,
 
   // handshake with the register port
+  input  logic        port_up,
   input  logic        req_level,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -34,9 +36,12 @@ module sf_regfile #(
   localparam logic [5:0] ADDR_ECC_UNCORRECTABLE = 6'h04;
   localparam logic [5:0] ADDR_STATUS            = 6'h05;
 
-  localparam logic [31:0] ID_VALUE = {16'h5346, 8'(TRACKER_ENTRIES), 8'h01};
+  localparam logic [31:0] ID_VALUE = {16'h5346, 8'(TRACKER_ENTRIES), 8'h03};
 
   logic        req_sync;
+  logic        port_reset;
+  logic        port_up_sync;
+  logic        hold;
   logic        access;
   logic        write;
   logic [5:0]  word;
@@ -45,6 +50,8 @@ module sf_regfile #(
   logic        clear_corrected;
   logic        clear_uncorrectable;
   logic        clear_sticky;
+  logic        clear_corrected_seen;
+  logic        corrected_seen;
   logic [5:0]  limit_written;
   logic [15:0] corrected_base;
   logic [15:0] uncorrectable_base;
@@ -65,13 +72,32 @@ module sf_regfile #(
     .q  (req_sync)
   );
 
+  // The handshake is held while the core is in reset, while rst_cfg_n is
+  // low and until the port's own reset has ended, because the port's flops
+  // keep their power-up values until that reset has acted, which can be
+  // long after the core has left reset. A request that meets the hold is
+  // made when it ends.
+  sf_reset_sync u_port_reset_sync (
+    .clk     (clk),
+    .rst_n_in(rst_cfg_n),
+    .rst_out (port_reset)
+  );
+
+  sf_sync_bit u_port_up_sync (
+    .clk(clk),
+    .d  (port_up),
+    .q  (port_up_sync)
+  );
+
+  assign hold = rst | port_reset | ~port_up_sync;
+
   // we, addr and wdata are held by the cfg side while req_level is high
-  assign access = req_sync & ~ack_level;
+  assign access = req_sync & ~ack_level & ~hold;
   assign write  = access & we;
   assign word   = addr[7:2];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (hold) begin
       ack_level <= 1'b0;
     end else begin
       ack_level <= req_sync;
@@ -83,6 +109,7 @@ module sf_regfile #(
   assign clear_corrected       = write && word == ADDR_ECC_CORRECTED;
   assign clear_uncorrectable   = write && word == ADDR_ECC_UNCORRECTABLE;
   assign clear_sticky          = write && word == ADDR_STATUS && wdata[0];
+  assign clear_corrected_seen  = write && word == ADDR_STATUS && wdata[2];
 
   // way enables
   sf_clock_gate u_way_gate (
@@ -173,6 +200,17 @@ module sf_regfile #(
     end
   end
 
+  // sticky corrected error, set wins over a clear
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      corrected_seen <= 1'b0;
+    end else if (|corrected_count) begin
+      corrected_seen <= 1'b1;
+    end else if (clear_corrected_seen) begin
+      corrected_seen <= 1'b0;
+    end
+  end
+
   // read data
   always_comb begin
     case (word)
@@ -181,7 +219,7 @@ module sf_regfile #(
       ADDR_TRACKER_LIMIT:     read_value = {26'd0, limit_written};
       ADDR_ECC_CORRECTED:     read_value = {16'd0, corrected};
       ADDR_ECC_UNCORRECTABLE: read_value = {16'd0, uncorrectable};
-      ADDR_STATUS:            read_value = {18'd0, tracker_in_use, 6'd0, sweep_busy, err_uncorrectable};
+      ADDR_STATUS:            read_value = {18'd0, tracker_in_use, 5'd0, corrected_seen, sweep_busy, err_uncorrectable};
       default:                read_value = '0;
     endcase
   end

@@ -24,6 +24,7 @@ module sf_tracker
   // lookup in L4
   output logic                  l4_admitted,
   output logic                  l4_refused,
+  output logic [3:1]            refused,
   output logic                  l4_deferred,
   output logic                  l4_cancelled,
   output logic [ENTRY_BITS-1:0] l4_entry,
@@ -155,27 +156,33 @@ module sf_tracker
   logic [1:0] reservation;
   logic       reserved_other;
   logic [2:0] claim;
+  logic [5:0] claim_capped;
   logic       tracker_room;
   logic       defer_room;
   logic       snoop_room;
   logic       admit;
   logic       refuse_for_room;
 
-  assign limit = tracker_limit > 6'(ENTRIES) ? 6'(ENTRIES) : tracker_limit;
+  assign limit = tracker_limit > 6'(ENTRIES) ? 6'(ENTRIES)
+               : tracker_limit < 6'd2 ? 6'd2 : tracker_limit;
   assign pending_reads = 2'(l2_admitted) + 2'(l3_admitted) + 2'(l4_admitted);
   assign pending_own = 2'(l2_admitted && l2_bus == issue_bus)
                      + 2'(l3_admitted && l3_bus == issue_bus)
                      + 2'(l4_admitted && l4_bus == issue_bus);
   assign reserved_other = reservation[!issue_bus];
 
-  // the claims are taken off the limit, so that the count meets one compare
+  // The claims are taken off the limit, so that the count meets one compare.
+  // A claim above the limit asks for an empty tracker instead, because with
+  // a limit of 2 or 3 two reservations would otherwise refuse every read.
   assign claim = 3'd2 + 3'(pending_reads) + (reserved_other ? 3'd2 : 3'd0);
-  assign tracker_room = limit >= 6'(claim) && in_use <= limit - 6'(claim);
+  assign claim_capped = limit < 6'(claim) ? limit : 6'(claim);
+  assign tracker_room = in_use <= limit - claim_capped;
   assign defer_room = defer_free[issue_bus] >= 5'd1 + 5'(pending_own);
   assign snoop_room = snoop_free[0] >= 4'd1 + 4'(pending_reads) + 4'(reserved_other)
                    && snoop_free[1] >= 4'd1 + 4'(pending_reads) + 4'(reserved_other);
 
   assign admit = issue_read && !conflict && tracker_room && snoop_room && defer_room;
+  assign refused = {l3_refused, l2_refused, conflict || (issue_read && !admit)};
   assign refuse_for_room = issue_read && !conflict && !(tracker_room && snoop_room);
 
   always_ff @(posedge clk) begin
@@ -445,7 +452,7 @@ module sf_tracker
   end
 
   always_ff @(posedge clk) begin
-    l2_refused <= conflict || (issue_read && !admit);
+    l2_refused <= refused[1];
     l3_refused <= l2_refused;
     l4_refused <= l3_refused;
 

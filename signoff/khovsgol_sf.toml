@@ -45,7 +45,7 @@ reason = "scan chains are stitched by location after detailed placement"
 scheme = "reset"
 from = ["rst_core_n", "rst_fsb0_n", "rst_fsb1_n", "rst_cfg_n"]
 modes = ["func"]
-reason = "each reset passes a two-flop synchronizer in its own domain"
+reason = "each reset passes a two-flop synchronizer in its own domain, and rst_cfg_n one in core_clk as well"
 
 # port budgets of the specification for the ports that the locked limits leave out
 [[timing.port]]
@@ -130,10 +130,30 @@ reason = "these bits are 0 in every register of the map, the ID value 0x5346 inc
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["cfg_req_level", "core_ack_level"]
-reason = "request and acknowledge levels of the register handshake, each through two flops"
+from = ["cfg_req_level", "core_ack_level", "cfg_port_up"]
+reason = "request and acknowledge levels of the register handshake and the port's out-of-reset level, each through two flops"
 
 [[crossing]]
 scheme = "qualified"
 from = ["cfg_we", "cfg_addr", "cfg_wdata", "core_rdata"]
 reason = "held stable while the synchronized request or acknowledge level is high"
+
+# the release margins
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.030
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
+
+# The corrected-error counter's clock gate held open changes only power, so
+# the bench cannot see it. The project's clock-gate check simulates the
+# workload and idle with a monitor inside the block and fails on any gated
+# edge at which the registers behind the gate take no new value and no
+# reset, clear or commanded load acts.
+[[fault]]
+name = "corrected_gate_enable"
+patch = "checks/faults/corrected_gate_enable.patch"
+command = "make check-clock-gates CLOCK_GATES_FRESH=1"
+says = "FAIL u_regfile.u_corrected_gate"

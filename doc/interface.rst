@@ -220,7 +220,9 @@ steps in order, on the filter state left by all older lookups.
 4. Victim compare. A victim that matches a valid tracker entry (any kind, any
    bus), or the line of any lookup younger than this one still in the pipeline
    (stages L1 to L3, whatever its type or fate), is not evicted: the request
-   gives RETRY.
+   gives RETRY. A younger read that gave RETRY in L1, for a conflict with a
+   read of its own bus (step 1) or for room (step 2), is left out of this
+   compare, because it changes no state.
 5. Victim eviction. The victim's line gets a victim entry in the tracker and an
    invalidate snoop (back-invalidation) to each bus whose presence bit it had.
    A victim with neither presence bit (only a planted word can be one) still
@@ -274,7 +276,8 @@ queue. Counts are those held in the registers at the start of the cycle.
 - Tracker: free entries under the tracker limit at least 2 (its read entry and
   a victim entry), plus 1 for each pending read (whose read entry is already
   taken, but whose victim entry is not), plus 2 when the other bus holds a
-  reservation.
+  reservation. When this claim is larger than the limit, the tracker must be
+  empty instead. A limit below 2 acts as 2.
 - Defer-reply queue of bus b: free slots at least 1 plus the pending reads of
   bus b.
 - Each snoop queue: free slots at least 1 plus the pending reads, plus 1 when
@@ -283,7 +286,8 @@ queue. Counts are those held in the registers at the start of the cycle.
 A bus whose read is refused for tracker or snoop-queue room holds a
 *reservation*. It is cleared when a read of that bus is admitted or while that
 bus is in reset. A reservation never blocks its own bus, so when both buses
-hold one each needs room for two reads and the first to find it goes in.
+hold one each needs room for two reads, or an empty tracker when the limit is
+below 4, and the first to find it goes in.
 Refusal for the defer-reply queue sets no reservation. A read that gives RETRY
 for a conflict with a read of its own bus (Decision, step 1) sets no
 reservation and clears none, even when room is short.
@@ -387,15 +391,28 @@ A testbench with ideal clocks that
 never puts a core edge at the same time as a cfg_clk edge sees the third edge
 every time.
 
+The core makes no access while it is in reset, while rst_cfg_n is low (seen
+through a two-flop synchronizer on core_clk), and until the register port's own
+reset synchronizer has released, so that the power-up state of the port is
+never acted on, whatever the order in which the resets are released. A request
+that reaches the core during a core reset is made at the first core edge after
+the reset, a read then returns the value after the reset, and the acknowledge
+follows as for any access. Because a core reset clears the acknowledge, an
+access made just before the reset whose acknowledge the port had not yet seen
+is made again after it, so a register written just before a core reset can
+hold the written value instead of its reset value.
+
 =======  ====================  =====  ===========================================
 address  register              mode   function
 =======  ====================  =====  ===========================================
 0x00     ID                    RO     31:16 0x5346, 15:8 TRACKER_ENTRIES,
-                                      7:0 version 0x02
+                                      7:0 version 0x03
 0x04     WAY_ENABLE            RW     7:0 way enables, reset 0xFF
 0x08     TRACKER_LIMIT         RW     5:0 usable tracker entries, reset
-                                      TRACKER_ENTRIES; a larger value is read
-                                      back as written and acts as TRACKER_ENTRIES
+                                      TRACKER_ENTRIES. Every value is read
+                                      back as written. A value above
+                                      TRACKER_ENTRIES acts as TRACKER_ENTRIES,
+                                      and 0 and 1 act as 2
 0x0C     ECC_CORRECTED         RO     15:0 corrected errors, saturating; any
                                       write clears it
 0x10     ECC_UNCORRECTABLE     RO     15:0 double-bit errors, saturating; any
@@ -423,10 +440,6 @@ STATUS, reading ECC_CORRECTED and writing ECC_CORRECTED leave it as it is. When
 a lookup that sets the bit and a write that clears it take effect at the same
 edge, the bit is set, so that no corrected error goes unseen. A write to STATUS
 clears bit 0 and bit 2 independently, each by its own data bit.
-
-Bit 2 of STATUS and version 0x02 in the ID register are new in release 1.1.
-Release 1.0 reads 0 in STATUS bit 2, ignores writes to it, and reads version
-0x01.
 
 Error protection
 ----------------
@@ -555,8 +568,9 @@ synchronizer output low, so when rst_fsbN_n is sampled high at edge d the
 synchronizer output is low after edge d+1 and fsbN_req_ready can be 1 after
 edge d+2.
 
-Register reset. rst_cfg_n resets only the cfg_clk side of the register
-handshake. The register file keeps its contents. An access in flight when the
+Register reset. rst_cfg_n resets the cfg_clk side of the register handshake
+and holds its core side (see Register port). The register file keeps its
+contents. An access in flight when the
 reset starts may or may not take effect. The first request after the reset is
 answered normally.
 
@@ -593,8 +607,8 @@ whose reply is still queued                     transferred
 reads to one line 1 to 4 apart                  the younger sees the older's entry from L1 and
                                                 its filter update by forwarding
 lookups to one set 1 to 4 apart                 each sees all older updates; errors counted once
-victim against a younger lookup of its line     the older request gives RETRY; no eviction
-(1 to 3 behind) or a tracker entry
+victim against a younger lookup of its line     the older request gives RETRY; no eviction,
+(1 to 3 behind) or a tracker entry              unless the younger is a read refused in L1
 completion in the cycle of a compare            the entry counts as matched and its wait bit is
                                                 cleared at the same edge
 completion between L1 and the defer push        the wait bit is cleared in the pipeline; the
@@ -613,7 +627,9 @@ snoops of one bus                               in push order; share and invalid
 two buses' snoops, defer replies, results       independent, order between buses is free
 bus reset in mid-traffic                        see Resets; first request after ready rises is
                                                 handled normally
-core reset in mid-traffic                       see Resets; nothing before it has a result
+core reset in mid-traffic                       see Resets; results, defer replies and
+                                                snoops already in the port registers stay
+register access during a core reset             made at the first core edge after the reset
 register access during traffic                  a register write takes effect at one core
                                                 edge, which may be the edge at which a lookup
                                                 updates a counter or STATUS; the order against

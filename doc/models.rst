@@ -226,7 +226,9 @@ weight:
   L1 at the victim's L4, three cycles behind, whose tracker compare runs at the
   same edge as the victim entry is written. Lookups one and two cycles behind
   have their read entry in the tracker by then. Scenario model_victim_same_edge
-  covers that distance.
+  covers that distance. A read that L1 refused, for a conflict with a read of
+  its own bus or for room, is left out of the compare, and for the lookup in L1
+  that refusal is taken from the registers at the start of the cycle.
 - Three history entries are enough. The fourth holds a write that the SRAM
   read already returns. With two entries a lookup four behind another to the
   same set uses the undefined word (scenario model_set_four_apart).
@@ -272,15 +274,15 @@ pipeline, HISTORY_DEPTH 2                  read of the undefined SRAM word
 Last run
 --------
 
-The figures are from rumur 2025.02.02 on four threads of a shared machine, so
-the times vary with its load. Most of each run is the liveness search that
-follows the exploration.
+The figures are from ``make model MODEL_THREADS=2`` with rumur 2025.02.02 on a
+machine shared with a layout run, so the times vary with its load. Most of each
+run is the liveness search that follows the exploration.
 
 ==========  ============  ============  ========
 model       states        rules fired   time
 ==========  ============  ============  ========
-messages    3,876,447     27,649,258    167 s
-pipeline    921,875       4,014,927     195 s
+messages    3,876,447     27,649,258    156 s
+pipeline    950,143       4,144,209     158 s
 ==========  ============  ============  ========
 
 The message model was also run once with two ways, so that both lines stay in

@@ -30,6 +30,7 @@ type
   history_index_t: 0..HISTORY_DEPTH-1;
 
   request_t: enum { READ, EVICT };
+  refusal_t: enum { NOT_REFUSED, REFUSED_CONFLICT, REFUSED_ROOM, REFUSED_DEFER_ROOM };
   filter_state_t: enum { WAY_INVALID, WAY_SHARED, WAY_OWNED };
   entry_kind_t: enum { READ_ENTRY, VICTIM_ENTRY };
   entry_phase_t: enum { IN_PIPELINE, DEFERRED, ORDERED };
@@ -48,13 +49,15 @@ type
     data: set_word_t;
   end;
 
-  -- a retried lookup keeps only its request
+  -- a retried lookup keeps only its request and, in L2 and L3, whether L1
+  -- refused it
   stage_t: record
     valid: boolean;
     bus: bus_t;
     line: line_t;
     request: request_t;
     retry: boolean;
+    refused: boolean;
     admitted: boolean;
     entry: entry_t;
     matched: boolean;
@@ -324,6 +327,50 @@ begin
   return wait_consistent(stage.wait, stage.line, stage.bus);
 end;
 
+-- conflict and room of the read in L1, from the registers at the start of the
+-- cycle, so that the victim compare in L4 at the same edge can leave it out
+function l1_refusal(): refusal_t;
+var
+  b: bus_t;
+  o: bus_t;
+  pending_all: 0..3;
+  pending_own: 0..3;
+  tracker_need: 0..7;
+  snoop_need: 0..5;
+begin
+  if !l1.valid then
+    return NOT_REFUSED;
+  end;
+  if l1.request != READ then
+    return NOT_REFUSED;
+  end;
+  b := l1.bus;
+  o := other(b);
+  for x: entry_t do
+    if tracker[x].valid then
+      if tracker[x].line = l1.line & tracker[x].kind = READ_ENTRY & tracker[x].bus = b then
+        return REFUSED_CONFLICT;
+      end;
+    end;
+  end;
+  pending_all := pending(l2) + pending(l3) + pending(l4);
+  pending_own := pending_of(l2, b) + pending_of(l3, b) + pending_of(l4, b);
+  tracker_need := 2 + pending_all;
+  snoop_need := 1 + pending_all;
+  if reservation[o] then
+    tracker_need := tracker_need + 2;
+    snoop_need := snoop_need + 1;
+  end;
+  if free_entries(tracker) < tracker_need
+     | exists n: bus_t do SNOOP_SLOTS - snoop_count[n] < snoop_need end then
+    return REFUSED_ROOM;
+  end;
+  if DEFER_SLOTS - defer_queue[b].count < 1 + pending_own then
+    return REFUSED_DEFER_ROOM;
+  end;
+  return NOT_REFUSED;
+end;
+
 -- inputs sampled at the edge before, whose slots are free after this edge
 
 procedure completion(e: entry_t; var retiring: entry_set_t);
@@ -350,8 +397,7 @@ end;
 procedure clock(retiring: entry_set_t);
 var
   registered: tracker_t;
-  registered_snoops: array [bus_t] of snoop_count_t;
-  registered_defers: array [bus_t] of defer_count_t;
+  refusal: refusal_t;
   freed: entry_set_t;
   taken: entry_set_t;
   view: set_word_t;
@@ -370,19 +416,11 @@ var
   victim: entry_t;
   has_wait: boolean;
   retry: boolean;
-  conflict: boolean;
-  pending_all: 0..3;
-  pending_own: 0..3;
-  tracker_need: 0..7;
-  snoop_need: 0..5;
   slot: defer_index_t;
 begin
   -- L1 sees the tracker and queue counts held at the start of the cycle
   registered := tracker;
-  registered_snoops := snoop_count;
-  for n: bus_t do
-    registered_defers[n] := defer_queue[n].count;
-  end;
+  refusal := l1_refusal();
   for x: entry_t do
     freed[x] := false;
     taken[x] := false;
@@ -459,15 +497,16 @@ begin
               end;
             end;
           end;
+          -- a read that L1 refused changes no state, so it is left out
           if VICTIM_AGAINST_PIPELINE then
-            if l1.valid then
+            if l1.valid & refusal = NOT_REFUSED then
               if l1.line = victim_line then retry := true; end;
             end;
             if l2.valid then
-              if l2.line = victim_line then retry := true; end;
+              if !l2.refused & l2.line = victim_line then retry := true; end;
             end;
             if l3.valid then
-              if l3.line = victim_line then retry := true; end;
+              if !l3.refused & l3.line = victim_line then retry := true; end;
             end;
           end;
         end;
@@ -571,6 +610,7 @@ begin
   new_l4 := l3;
   new_l3 := l2;
   new_l2 := l1;
+  undefine new_l4.refused;
   if RETRY_FREES_ENTRY then
     if waits_on(new_l4, freed) then
       freed[new_l4.entry] := true;
@@ -594,15 +634,13 @@ begin
     b := new_l2.bus;
     o := other(b);
     new_l2.retry := false;
+    new_l2.refused := refusal != NOT_REFUSED;
     new_l2.admitted := false;
-    conflict := false;
     for x: entry_t do
       new_l2.wait[x] := false;
       if registered[x].valid then
         if registered[x].line = new_l2.line then
-          if registered[x].kind = READ_ENTRY & registered[x].bus = b then
-            conflict := true;
-          else
+          if registered[x].kind = VICTIM_ENTRY | registered[x].bus = o then
             new_l2.wait[x] := true;
           end;
         end;
@@ -611,23 +649,11 @@ begin
 
     if new_l2.request = READ then
       new_l2.matched := exists x: entry_t do new_l2.wait[x] end;
-      pending_all := pending(l2) + pending(l3) + pending(l4);
-      pending_own := pending_of(l2, b) + pending_of(l3, b) + pending_of(l4, b);
-      tracker_need := 2 + pending_all;
-      snoop_need := 1 + pending_all;
-      if reservation[o] then
-        tracker_need := tracker_need + 2;
-        snoop_need := snoop_need + 1;
-      end;
-
-      if conflict then
+      if refusal = REFUSED_CONFLICT | refusal = REFUSED_DEFER_ROOM then
         mark_retry(new_l2);
-      elsif free_entries(registered) < tracker_need
-            | exists n: bus_t do SNOOP_SLOTS - registered_snoops[n] < snoop_need end then
+      elsif refusal = REFUSED_ROOM then
         mark_retry(new_l2);
         reservation[b] := true;
-      elsif DEFER_SLOTS - registered_defers[b] < 1 + pending_own then
-        mark_retry(new_l2);
       elsif RETRY_FREES_ENTRY & exists x: entry_t do new_l2.wait[x] & freed[x] end then
         mark_retry(new_l2);
         reservation[b] := false;

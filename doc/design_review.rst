@@ -53,7 +53,7 @@ Findings
        transaction.
      - The core sees each bus reset, flushes that bus's queues and in-flight
        results, counts its pending back-invalidations as done and holds its
-       ready low until the flush is over (doc/interface.rst, section Resets).
+       ready low until the flush is over (Interface, section Resets).
      - resets (each bus alone with the other saturated, and a request in
        the first cycle after) and tests/cases/bus_reset_inflight.case
    * - DR-4
@@ -127,12 +127,12 @@ Findings
      - low
      - A double-bit error had no outcome and the block had no error output.
      - Counted, a sticky status bit and err_uncorrectable, and the word is
-       taken as invalid (doc/interface.rst, section Error protection).
+       taken as invalid (Interface, section Error protection).
      - ecc (double-bit errors planted through BIST)
    * - DR-13
      - low
      - A request taken in the cycle that the core enters reset gets no result.
-     - Stated as the outcome (doc/interface.rst, section Resets).
+     - Stated as the outcome (Interface, section Resets).
      - resets
    * - DR-14
      - low
@@ -172,7 +172,7 @@ specification.
      - high
      - Fixed. Each snoop is completed by fsbN_snp_done, and a victim entry
        retires only on the done of all its back-invalidations
-       (doc/interface.rst, section Snoop channel).
+       (Interface, section Snoop channel).
      - tests/cases/backinval_before_done.case and victims
    * - A bus reset could leave a tracker entry that never retires, such as the
        entry of a dropped lookup or of a result lost on the port, and hang the
@@ -180,7 +180,7 @@ specification.
      - high
      - Fixed. Dropped lookups and lost results free their entries and release
        their waiters, and completions that match no entry are ignored
-       (doc/interface.rst, sections Resets and Tracker). Model checking
+       (Interface, sections Resets and Tracker). Model checking
        added that such an entry stays until the snoop its lookup sent to the
        other bus is done.
      - tests/cases/bus_reset_inflight.case, bus_reset_drops_result.case,
@@ -191,21 +191,21 @@ specification.
      - Fixed. A refused bus holds a reservation of room for one of its reads,
        cleared on its admission or its bus reset. With both buses refused, each
        needs room for two and the first to find it goes in
-       (doc/interface.rst, section Admission).
+       (Interface, section Admission).
      - trackerfull and tests/cases/refused_noretry.case
    * - A memory completion names only bus and line, so it could not tell two
        reads of one line from one bus apart.
      - high
      - Fixed. A read whose line matches an outstanding read of its own bus is
-       answered RETRY (doc/interface.rst, section Decision, step 1).
+       answered RETRY (Interface, section Decision, step 1).
      - tests/cases/same_bus_second_read.case and collisions
    * - A core reset alone empties the filter while the caches above it stay
        filled, which breaks inclusion.
      - medium
      - Fixed as a precondition on the hub, which must write back and
        invalidate the caches on both buses and end the deferred transactions
-       before it sends requests (doc/interface.rst, section Resets, and
-       doc/integration.rst). For a bus reset, the bus's caches are taken to be
+       before it sends requests (Interface, section Resets, and
+       the Integration chapter). For a bus reset, the bus's caches are taken to be
        reset with it.
      - resets and tests/cases/core_reset_first_access.case, with the bus
        agents' caches emptied before traffic resumes. The precondition

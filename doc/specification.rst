@@ -9,7 +9,7 @@ an 8-way, 512-set filter held in nine two-port SRAMs, and keeps every line that
 is still in flight in a tracker built from flip-flops. The block is built flat
 in IHP SG13G2 at 118 MHz and contains about 31,000 cells besides the SRAMs.
 
-The ports, registers, results and ordering rules are given in doc/interface.rst
+The ports, registers, results and ordering rules are given in the Interface chapter
 and are not repeated here.
 
 Data flow
@@ -38,7 +38,7 @@ cfg_clk through a request and acknowledge handshake.
 Line address
 ------------
 
-The fields of the 30-bit line address are defined in doc/interface.rst,
+The fields of the 30-bit line address are defined in Interface,
 section Conventions. The set index addresses the SRAMs directly and the way
 word holds the 18-bit tag. The slice select is never stored. Every request that
 reaches the slice carries its select, so the tracker compares only the 27 bits
@@ -157,7 +157,7 @@ Pipeline
      - the result leaves the bus port register
 
 The pipeline never stalls. Admission in L1 reserves room for all that a lookup
-and the lookups ahead of it can still claim (doc/interface.rst, section
+and the lookups ahead of it can still claim (Interface, section
 Admission), so L4 never waits for a queue slot or a tracker entry. A lookup that
 is not admitted is answered RETRY and changes no state.
 
@@ -173,7 +173,7 @@ that an error is counted only by the lookup that writes its correction.
 A victim that matches a tracker entry or the line of a younger lookup in L1 to
 L3 is not evicted, and its request is answered RETRY. The retry frees the read
 entry allocated in L1 and retries every younger lookup that waits on it
-(doc/interface.rst, section Decision).
+(Interface, section Decision).
 
 Clocks
 ------
@@ -214,14 +214,14 @@ Resets
 Each clock domain has its own reset input. It passes a two-flop synchronizer in
 its own domain (sf_reset_sync) and is used as a synchronous reset, so the clocks
 must run while a reset is asserted. The outcome of each reset alone is given in
-doc/interface.rst, section Resets.
+Interface, section Resets.
 
 The bus reset synchronizer sits in the bus port on fsbN_clk. Its output reaches
 the core through an ordinary timed path, since the clocks are synchronous, and
 the core flushes that bus's queues and in-flight results while it is high. The
-core reset also starts the initialization sweep (doc/interface.rst, section
+core reset also starts the initialization sweep (Interface, section
 Initialization sweep). The conditions that the hub must meet around a core
-reset are listed in doc/integration.rst.
+reset are listed in the Integration chapter.
 
 Modes
 -----
@@ -261,7 +261,7 @@ Memories
      - 402.61 x 219.77
      - pseudo-LRU word
 
-The word layouts are given in doc/interface.rst, section Error protection. Port
+The word layouts are given in Interface, section Error protection. Port
 A reads and port B writes, in the function and in BIST alike. A_DLY and B_DLY
 are tied to 1 and the bit masks to all ones. The BIST inputs of each macro are
 selected by its own BIST enable inside the wrapper.
@@ -429,7 +429,7 @@ Pins
      - about 1,022 um
      - 9.6 um
 
-The counts are taken from the port tables of doc/interface.rst. A bus has 46
+The counts are taken from the port tables of the Interface chapter. A bus has 46
 request pins, 13 result pins, 12 defer-reply pins and 34 snoop pins. The block
 has 426 pins besides its supply. The bus pins of both edges are kept between
 the north row and the south corner ways, so the two buses are placed alike.
@@ -575,7 +575,7 @@ Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A result leaves the port 6 cycles after its request is taken, against a limit
-of 8 (doc/interface.rst, section Results). The pipeline takes one lookup per
+of 8 (Interface, section Results). The pipeline takes one lookup per
 core cycle across both buses and never stalls. The testbench prints
 ``FIGURE result_latency_cycles`` from a run of single requests and
 ``FIGURE lookups_per_kcycle`` from the sustained workload, which sign-off holds

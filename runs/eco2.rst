@@ -7,7 +7,7 @@ pins, the outline and the clock trees are kept: hold and delay cells that no
 hold check needs are taken out, and logic cells with slack to spare get the
 next smaller drive of their own family. No RTL changes, so the equivalence
 reference is release 1.1's synthesis of its patched RTL. The release also
-writes its hand-off models from the clock pins (doc/integration.rst, section
+writes its hand-off models from the clock pins (Integration, section
 Clock pins in the models) and adds a clock-gate check of the project's own.
 
 This record covers the three recovery runs, the last of which is the run of

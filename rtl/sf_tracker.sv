@@ -252,9 +252,8 @@ module sf_tracker
   // term stands in for them in the clock enable of the wait sets.
   assign retire_any = |(cpl_match | (valid & (victim_kind | kept) & ~snoops_owed)) || |bus_reset;
 
-  // Entries in use are counted from the registered valid bits: groups of
-  // four are counted, the counts are reduced to two by carry-save adders,
-  // and one adder gives the sum.
+  // count of ones: groups of four are counted, the counts are reduced to two
+  // by carry-save adders, and one adder gives the sum
   localparam int GROUPS = (ENTRIES + 3) / 4;
 
   function automatic int reduction_levels(input int terms);
@@ -296,7 +295,33 @@ module sf_tracker
     return terms[0] + terms[1];
   endfunction
 
-  assign in_use = count_ones(valid);
+  // The count is registered, so that admission and the refusal that the
+  // victim compare reads in L4 start from a flop instead of a count of the
+  // valid bits. Both choices of the late retry select are counted, and the
+  // victim allocation, which comes late too, is added after the count.
+  logic [ENTRIES-1:0] valid_retried;
+  logic [ENTRIES-1:0] valid_kept;
+  logic [ENTRIES-1:0] valid_before_victim;
+  logic [5:0]         count_retried;
+  logic [5:0]         count_before_victim;
+  logic               victim_counted;
+
+  assign valid_before_victim = (valid & ~retire) | allocate_read;
+  assign valid_retried = (valid & ~retire & ~l4_read_entry) | allocate_read;
+  assign valid_kept = valid_before_victim | allocate_victim;
+  assign count_retried = count_ones(valid_retried);
+  assign count_before_victim = count_ones(valid_before_victim);
+  assign victim_counted = victim_candidate && !valid_before_victim[highest_free];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_use <= '0;
+    end else if (l4_retry) begin
+      in_use <= count_retried;
+    end else begin
+      in_use <= count_before_victim + 6'(victim_counted);
+    end
+  end
 
   // Valid bits, and the snoops that an entry waits for: the back-invalidations
   // of a victim, or the snoop that a read sent to the other bus. The read's
@@ -311,8 +336,7 @@ module sf_tracker
         pending[e] <= 2'b00;
         kept[e] <= 1'b0;
       end else begin
-        valid[e] <= l4_retry ? (valid[e] && !retire[e] && !l4_read_entry[e]) || allocate_read[e]
-                             : (valid[e] && !retire[e]) || allocate_read[e] || allocate_victim[e];
+        valid[e] <= l4_retry ? valid_retried[e] : valid_kept[e];
         if (write_victim[e]) begin
           pending[e] <= victim_present & ~bus_reset;
         end else if (!valid[e]) begin

@@ -24,7 +24,7 @@ module sf_tracker
   // lookup in L4
   output logic                  l4_admitted,
   output logic                  l4_refused,
-  output logic [3:1]            refused,
+  output logic [3:1]            short_of_room,
   output logic                  l4_deferred,
   output logic                  l4_cancelled,
   output logic [ENTRY_BITS-1:0] l4_entry,
@@ -89,6 +89,8 @@ module sf_tracker
   logic [ENTRIES-1:0]    l2_wait;
   logic                  l3_admitted;
   logic                  l3_refused;
+  logic                  l2_short;
+  logic                  l3_short;
   logic                  l3_bus;
   logic                  l3_deferred;
   logic                  l3_cancelled;
@@ -182,7 +184,11 @@ module sf_tracker
                    && snoop_free[1] >= 4'd1 + 4'(pending_reads) + 4'(reserved_other);
 
   assign admit = issue_read && !conflict && tracker_room && snoop_room && defer_room;
-  assign refused = {l3_refused, l2_refused, conflict || (issue_read && !admit)};
+
+  // A read short of tracker room is refused whatever else it finds. The flag
+  // leaves out the other reasons for a refusal, because they arrive too late
+  // for the victim compare in L4, which reads it in the same cycle.
+  assign short_of_room = {l3_short, l2_short, issue_read && !tracker_room};
   assign refuse_for_room = issue_read && !conflict && !(tracker_room && snoop_room);
 
   always_ff @(posedge clk) begin
@@ -476,8 +482,10 @@ module sf_tracker
   end
 
   always_ff @(posedge clk) begin
-    l2_refused <= refused[1];
+    l2_refused <= conflict || (issue_read && !admit);
     l3_refused <= l2_refused;
+    l2_short <= short_of_room[1];
+    l3_short <= l2_short;
     l4_refused <= l3_refused;
 
     l2_bus <= issue_bus;

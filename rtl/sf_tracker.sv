@@ -303,29 +303,41 @@ module sf_tracker
 
   // The count is registered, so that admission and the refusal that the
   // victim compare reads in L4 start from a flop instead of a count of the
-  // valid bits. Both choices of the late retry select are counted, and the
-  // victim allocation, which comes late too, is added after the count.
+  // valid bits. The entries that stay are counted early, for both choices of
+  // the late retry select, and the read and victim allocations, which come
+  // late too, pick one of three counts made ahead.
   logic [ENTRIES-1:0] valid_retried;
   logic [ENTRIES-1:0] valid_kept;
-  logic [ENTRIES-1:0] valid_before_victim;
-  logic [5:0]         count_retried;
-  logic [5:0]         count_before_victim;
+  logic [ENTRIES-1:0] staying;
+  logic [ENTRIES-1:0] staying_retried;
+  logic [5:0]         count_staying [3];
+  logic [5:0]         count_retried [2];
+  logic               read_counted;
+  logic               read_counted_retried;
   logic               victim_counted;
 
-  assign valid_before_victim = (valid & ~retire) | allocate_read;
-  assign valid_retried = (valid & ~retire & ~l4_read_entry) | allocate_read;
-  assign valid_kept = valid_before_victim | allocate_victim;
-  assign count_retried = count_ones(valid_retried);
-  assign count_before_victim = count_ones(valid_before_victim);
-  assign victim_counted = victim_candidate && !valid_before_victim[highest_free];
+  assign staying = valid & ~retire;
+  assign staying_retried = valid & ~retire & ~l4_read_entry;
+  assign valid_retried = staying_retried | allocate_read;
+  assign valid_kept = staying | allocate_read | allocate_victim;
+
+  assign count_staying[0] = count_ones(staying);
+  assign count_staying[1] = count_staying[0] + 6'd1;
+  assign count_staying[2] = count_staying[0] + 6'd2;
+  assign count_retried[0] = count_ones(staying_retried);
+  assign count_retried[1] = count_retried[0] + 6'd1;
+
+  assign read_counted = admit && !staying[lowest_free];
+  assign read_counted_retried = admit && !staying_retried[lowest_free];
+  assign victim_counted = victim_candidate && !staying[highest_free] && !(admit && lowest_free == highest_free);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       in_use <= '0;
     end else if (l4_retry) begin
-      in_use <= count_retried;
+      in_use <= count_retried[read_counted_retried];
     end else begin
-      in_use <= count_before_victim + 6'(victim_counted);
+      in_use <= count_staying[2'(read_counted) + 2'(victim_counted)];
     end
   end
 

@@ -226,9 +226,11 @@ weight:
   L1 at the victim's L4, three cycles behind, whose tracker compare runs at the
   same edge as the victim entry is written. Lookups one and two cycles behind
   have their read entry in the tracker by then. Scenario model_victim_same_edge
-  covers that distance. A read that L1 refused, for a conflict with a read of
-  its own bus or for room, is left out of the compare, and for the lookup in L1
-  that refusal is taken from the registers at the start of the cycle.
+  covers that distance. A read short of tracker room in L1 (its tracker test
+  of the admission rule failed, whatever else it found) is left out of the
+  compare, and for the lookup in L1 that test is taken from the registers at
+  the start of the cycle. A read refused only for a conflict, for snoop-queue
+  room or for defer-reply room still counts.
 - Three history entries are enough. The fourth holds a write that the SRAM
   read already returns. With two entries a lookup four behind another to the
   same set uses the undefined word (scenario model_set_four_apart).
@@ -281,8 +283,8 @@ run is the liveness search that follows the exploration.
 ==========  ============  ============  ========
 model       states        rules fired   time
 ==========  ============  ============  ========
-messages    3,876,447     27,649,258    156 s
-pipeline    950,143       4,144,209     158 s
+messages    3,876,447     27,649,258    170 s
+pipeline    977,812       4,220,271     166 s
 ==========  ============  ============  ========
 
 The message model was also run once with two ways, so that both lines stay in

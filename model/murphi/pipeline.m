@@ -50,14 +50,14 @@ type
   end;
 
   -- a retried lookup keeps only its request and, in L2 and L3, whether L1
-  -- refused it
+  -- found it short of tracker room
   stage_t: record
     valid: boolean;
     bus: bus_t;
     line: line_t;
     request: request_t;
     retry: boolean;
-    refused: boolean;
+    short_of_room: boolean;
     admitted: boolean;
     entry: entry_t;
     matched: boolean;
@@ -327,15 +327,34 @@ begin
   return wait_consistent(stage.wait, stage.line, stage.bus);
 end;
 
--- conflict and room of the read in L1, from the registers at the start of the
+-- tracker test of the read in L1, from the registers at the start of the
 -- cycle, so that the victim compare in L4 at the same edge can leave it out
+function l1_short_of_room(): boolean;
+var
+  pending_all: 0..3;
+  tracker_need: 0..7;
+begin
+  if !l1.valid then
+    return false;
+  end;
+  if l1.request != READ then
+    return false;
+  end;
+  pending_all := pending(l2) + pending(l3) + pending(l4);
+  tracker_need := 2 + pending_all;
+  if reservation[other(l1.bus)] then
+    tracker_need := tracker_need + 2;
+  end;
+  return free_entries(tracker) < tracker_need;
+end;
+
+-- conflict and room of the read in L1
 function l1_refusal(): refusal_t;
 var
   b: bus_t;
   o: bus_t;
   pending_all: 0..3;
   pending_own: 0..3;
-  tracker_need: 0..7;
   snoop_need: 0..5;
 begin
   if !l1.valid then
@@ -355,13 +374,11 @@ begin
   end;
   pending_all := pending(l2) + pending(l3) + pending(l4);
   pending_own := pending_of(l2, b) + pending_of(l3, b) + pending_of(l4, b);
-  tracker_need := 2 + pending_all;
   snoop_need := 1 + pending_all;
   if reservation[o] then
-    tracker_need := tracker_need + 2;
     snoop_need := snoop_need + 1;
   end;
-  if free_entries(tracker) < tracker_need
+  if l1_short_of_room()
      | exists n: bus_t do SNOOP_SLOTS - snoop_count[n] < snoop_need end then
     return REFUSED_ROOM;
   end;
@@ -398,6 +415,7 @@ procedure clock(retiring: entry_set_t);
 var
   registered: tracker_t;
   refusal: refusal_t;
+  short_of_room: boolean;
   freed: entry_set_t;
   taken: entry_set_t;
   view: set_word_t;
@@ -421,6 +439,7 @@ begin
   -- L1 sees the tracker and queue counts held at the start of the cycle
   registered := tracker;
   refusal := l1_refusal();
+  short_of_room := l1_short_of_room();
   for x: entry_t do
     freed[x] := false;
     taken[x] := false;
@@ -497,16 +516,16 @@ begin
               end;
             end;
           end;
-          -- a read that L1 refused changes no state, so it is left out
+          -- a read short of tracker room changes no state, so it is left out
           if VICTIM_AGAINST_PIPELINE then
-            if l1.valid & refusal = NOT_REFUSED then
+            if l1.valid & !short_of_room then
               if l1.line = victim_line then retry := true; end;
             end;
             if l2.valid then
-              if !l2.refused & l2.line = victim_line then retry := true; end;
+              if !l2.short_of_room & l2.line = victim_line then retry := true; end;
             end;
             if l3.valid then
-              if !l3.refused & l3.line = victim_line then retry := true; end;
+              if !l3.short_of_room & l3.line = victim_line then retry := true; end;
             end;
           end;
         end;
@@ -610,7 +629,7 @@ begin
   new_l4 := l3;
   new_l3 := l2;
   new_l2 := l1;
-  undefine new_l4.refused;
+  undefine new_l4.short_of_room;
   if RETRY_FREES_ENTRY then
     if waits_on(new_l4, freed) then
       freed[new_l4.entry] := true;
@@ -634,7 +653,7 @@ begin
     b := new_l2.bus;
     o := other(b);
     new_l2.retry := false;
-    new_l2.refused := refusal != NOT_REFUSED;
+    new_l2.short_of_room := short_of_room;
     new_l2.admitted := false;
     for x: entry_t do
       new_l2.wait[x] := false;

@@ -301,17 +301,17 @@ module sf_tracker
     return terms[0] + terms[1];
   endfunction
 
-  // The count is registered, so that admission and the refusal that the
-  // victim compare reads in L4 start from a flop instead of a count of the
-  // valid bits. The entries that stay are counted early, for both choices of
+  // The count is kept in two registers, so that admission and the refusal
+  // that the victim compare reads in L4 start from flops instead of a count
+  // of the valid bits. The entries that stay are counted for both choices of
   // the late retry select, and the read and victim allocations, which come
-  // late too, pick one of three counts made ahead.
+  // late too, are registered as bits and added in the next cycle.
   logic [ENTRIES-1:0] valid_retried;
   logic [ENTRIES-1:0] valid_kept;
   logic [ENTRIES-1:0] staying;
   logic [ENTRIES-1:0] staying_retried;
-  logic [5:0]         count_staying [3];
-  logic [5:0]         count_retried [2];
+  logic [5:0]         staying_count;
+  logic [1:0]         added_count;
   logic               read_counted;
   logic               read_counted_retried;
   logic               victim_counted;
@@ -321,25 +321,24 @@ module sf_tracker
   assign valid_retried = staying_retried | allocate_read;
   assign valid_kept = staying | allocate_read | allocate_victim;
 
-  assign count_staying[0] = count_ones(staying);
-  assign count_staying[1] = count_staying[0] + 6'd1;
-  assign count_staying[2] = count_staying[0] + 6'd2;
-  assign count_retried[0] = count_ones(staying_retried);
-  assign count_retried[1] = count_retried[0] + 6'd1;
-
   assign read_counted = admit && !staying[lowest_free];
   assign read_counted_retried = admit && !staying_retried[lowest_free];
   assign victim_counted = victim_candidate && !staying[highest_free] && !(admit && lowest_free == highest_free);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      in_use <= '0;
+      staying_count <= '0;
+      added_count <= '0;
     end else if (l4_retry) begin
-      in_use <= count_retried[read_counted_retried];
+      staying_count <= count_ones(staying_retried);
+      added_count <= 2'(read_counted_retried);
     end else begin
-      in_use <= count_staying[2'(read_counted) + 2'(victim_counted)];
+      staying_count <= count_ones(staying);
+      added_count <= 2'(read_counted) + 2'(victim_counted);
     end
   end
+
+  assign in_use = staying_count + 6'(added_count);
 
   // Valid bits, and the snoops that an entry waits for: the back-invalidations
   // of a victim, or the snoop that a read sent to the other bus. The read's

@@ -183,7 +183,7 @@ $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb ;
 
 # both the sign-off run and the project's own checks run, whichever fails
 SIGNOFF_CHECKS := check-hold-typical check-hold-area check-skew check-xprop check-scan-shift \
-	check-handoff-readback-pins check-clock-gates check-powerup
+	check-handoff-readback-pins check-clock-gates check-powerup check-powerup-netlist
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures

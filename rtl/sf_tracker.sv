@@ -185,10 +185,14 @@ module sf_tracker
 
   assign admit = issue_read && !conflict && tracker_room && snoop_room && defer_room;
 
-  // A read short of tracker room is refused whatever else it finds. The flag
-  // leaves out the other reasons for a refusal, because they arrive too late
-  // for the victim compare in L4, which reads it in the same cycle.
-  assign short_of_room = {l3_short, l2_short, issue_read && !tracker_room};
+  // The victim compare in L4 reads this flag in the same cycle, too early for
+  // the count of entries in use. It takes the read entries of the pending
+  // reads, which are always in use, as the only entries in use, so a read
+  // that it marks is short of tracker room whatever else it finds.
+  logic [5:0] pending_in_use;
+
+  assign pending_in_use = 6'(pending_reads);
+  assign short_of_room = {l3_short, l2_short, issue_read && pending_in_use > limit - claim_capped};
   assign refuse_for_room = issue_read && !conflict && !(tracker_room && snoop_room);
 
   always_ff @(posedge clk) begin
@@ -258,8 +262,9 @@ module sf_tracker
   // term stands in for them in the clock enable of the wait sets.
   assign retire_any = |(cpl_match | (valid & (victim_kind | kept) & ~snoops_owed)) || |bus_reset;
 
-  // count of ones: groups of four are counted, the counts are reduced to two
-  // by carry-save adders, and one adder gives the sum
+  // Entries in use are counted from the registered valid bits: groups of
+  // four are counted, the counts are reduced to two by carry-save adders,
+  // and one adder gives the sum.
   localparam int GROUPS = (ENTRIES + 3) / 4;
 
   function automatic int reduction_levels(input int terms);
@@ -301,44 +306,7 @@ module sf_tracker
     return terms[0] + terms[1];
   endfunction
 
-  // The count is kept in two registers, so that admission and the refusal
-  // that the victim compare reads in L4 start from flops instead of a count
-  // of the valid bits. The entries that stay are counted for both choices of
-  // the late retry select, and the read and victim allocations, which come
-  // late too, are registered as bits and added in the next cycle.
-  logic [ENTRIES-1:0] valid_retried;
-  logic [ENTRIES-1:0] valid_kept;
-  logic [ENTRIES-1:0] staying;
-  logic [ENTRIES-1:0] staying_retried;
-  logic [5:0]         staying_count;
-  logic [1:0]         added_count;
-  logic               read_counted;
-  logic               read_counted_retried;
-  logic               victim_counted;
-
-  assign staying = valid & ~retire;
-  assign staying_retried = valid & ~retire & ~l4_read_entry;
-  assign valid_retried = staying_retried | allocate_read;
-  assign valid_kept = staying | allocate_read | allocate_victim;
-
-  assign read_counted = admit && !staying[lowest_free];
-  assign read_counted_retried = admit && !staying_retried[lowest_free];
-  assign victim_counted = victim_candidate && !staying[highest_free] && !(admit && lowest_free == highest_free);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      staying_count <= '0;
-      added_count <= '0;
-    end else if (l4_retry) begin
-      staying_count <= count_ones(staying_retried);
-      added_count <= 2'(read_counted_retried);
-    end else begin
-      staying_count <= count_ones(staying);
-      added_count <= 2'(read_counted) + 2'(victim_counted);
-    end
-  end
-
-  assign in_use = staying_count + 6'(added_count);
+  assign in_use = count_ones(valid);
 
   // Valid bits, and the snoops that an entry waits for: the back-invalidations
   // of a victim, or the snoop that a read sent to the other bus. The read's
@@ -353,7 +321,8 @@ module sf_tracker
         pending[e] <= 2'b00;
         kept[e] <= 1'b0;
       end else begin
-        valid[e] <= l4_retry ? valid_retried[e] : valid_kept[e];
+        valid[e] <= l4_retry ? (valid[e] && !retire[e] && !l4_read_entry[e]) || allocate_read[e]
+                             : (valid[e] && !retire[e]) || allocate_read[e] || allocate_victim[e];
         if (write_victim[e]) begin
           pending[e] <= victim_present & ~bus_reset;
         end else if (!valid[e]) begin

@@ -220,11 +220,11 @@ steps in order, on the filter state left by all older lookups.
 4. Victim compare. A victim that matches a valid tracker entry (any kind, any
    bus), or the line of any lookup younger than this one still in the pipeline
    (stages L1 to L3, whatever its type or fate), is not evicted: the request
-   gives RETRY. A younger read that was short of tracker room in L1 (the
-   tracker test of Admission failed, whatever else it found) is left out of
-   this compare, because it gives RETRY and changes no state. A younger read
-   refused only for a conflict, for snoop-queue room or for defer-reply room
-   still counts.
+   gives RETRY. A younger read is left out of this compare when in L1 it
+   failed the tracker test of Admission even with only the read entries of the
+   pending reads counted as in use. Such a read gives RETRY whatever else it
+   found and changes no state. Every other younger lookup counts, a read
+   refused for a conflict, for room or for any other reason included.
 5. Victim eviction. The victim's line gets a victim entry in the tracker and an
    invalidate snoop (back-invalidation) to each bus whose presence bit it had.
    A victim with neither presence bit (only a planted word can be one) still
@@ -611,7 +611,8 @@ reads to one line 1 to 4 apart                  the younger sees the older's ent
 lookups to one set 1 to 4 apart                 each sees all older updates; errors counted once
 victim against a younger lookup of its line     the older request gives RETRY; no eviction,
 (1 to 3 behind) or a tracker entry              unless the younger is a read short of
-                                                tracker room in L1
+                                                tracker room in L1 by the pending reads
+                                                alone
 completion in the cycle of a compare            the entry counts as matched and its wait bit is
                                                 cleared at the same edge
 completion between L1 and the defer push        the wait bit is cleared in the pipeline; the

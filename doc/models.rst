@@ -198,6 +198,8 @@ live wait bits         every wait bit, in the pipeline and in the defer-reply
                        is not a read of the waiting bus (DR-5)
 overflow               no tracker allocation, snoop push or defer push finds
                        no room under the admission rule with reservations
+marked read refused    a read that L1 marks for the victim compare is
+                       refused by the admission rule at the same edge
 progress               from every state the pipeline, the tracker and the
                        queues can all drain (liveness), so no entry of a
                        retried read is lost (DR-7)
@@ -226,11 +228,10 @@ weight:
   L1 at the victim's L4, three cycles behind, whose tracker compare runs at the
   same edge as the victim entry is written. Lookups one and two cycles behind
   have their read entry in the tracker by then. Scenario model_victim_same_edge
-  covers that distance. A read short of tracker room in L1 (its tracker test
-  of the admission rule failed, whatever else it found) is left out of the
-  compare, and for the lookup in L1 that test is taken from the registers at
-  the start of the cycle. A read refused only for a conflict, for snoop-queue
-  room or for defer-reply room still counts.
+  covers that distance. A read that L1 marks as short of tracker room with
+  only the read entries of the pending reads counted as in use, and which is
+  therefore always refused, is left out of the compare. Every other read
+  counts, whether admitted or refused.
 - Three history entries are enough. The fourth holds a write that the SRAM
   read already returns. With two entries a lookup four behind another to the
   same set uses the undefined word (scenario model_set_four_apart).
@@ -262,8 +263,8 @@ error found can differ from run to run.
 variant                                    failing check
 =========================================  ==================================
 messages, GO_KEEPS_SHARED                  owner recorded
-messages, DONE_ON_PENDING_FILL             inclusion
-messages, DEFER_ON_DEFERRED_READ           inclusion
+messages, DONE_ON_PENDING_FILL             owner recorded
+messages, DEFER_ON_DEFERRED_READ           owner recorded
 messages, FREE_FLUSHED_READS               one owner
 messages, DEFERRED_READ_FILLS_EXCLUSIVE    owner recorded
 pipeline, FORWARD_FROM_L4 false            sequential filter
@@ -283,8 +284,8 @@ run is the liveness search that follows the exploration.
 ==========  ============  ============  ========
 model       states        rules fired   time
 ==========  ============  ============  ========
-messages    3,876,447     27,649,258    170 s
-pipeline    977,812       4,220,271     166 s
+messages    3,876,447     27,649,258    171 s
+pipeline    935,818       4,066,257     162 s
 ==========  ============  ============  ========
 
 The message model was also run once with two ways, so that both lines stay in

@@ -49,8 +49,8 @@ type
     data: set_word_t;
   end;
 
-  -- a retried lookup keeps only its request and, in L2 and L3, whether L1
-  -- found it short of tracker room
+  -- a retried lookup keeps only its request and, in L2 and L3, the flag
+  -- that L1 set for the victim compare
   stage_t: record
     valid: boolean;
     bus: bus_t;
@@ -327,12 +327,13 @@ begin
   return wait_consistent(stage.wait, stage.line, stage.bus);
 end;
 
--- tracker test of the read in L1, from the registers at the start of the
--- cycle, so that the victim compare in L4 at the same edge can leave it out
+-- flag of the read in L1 for the victim compare: its tracker test with only
+-- the read entries of the pending reads in use, which they always are, so a
+-- marked read is always refused
 function l1_short_of_room(): boolean;
 var
   pending_all: 0..3;
-  tracker_need: 0..7;
+  claim: 0..7;
 begin
   if !l1.valid then
     return false;
@@ -341,11 +342,14 @@ begin
     return false;
   end;
   pending_all := pending(l2) + pending(l3) + pending(l4);
-  tracker_need := 2 + pending_all;
+  claim := 2 + pending_all;
   if reservation[other(l1.bus)] then
-    tracker_need := tracker_need + 2;
+    claim := claim + 2;
   end;
-  return free_entries(tracker) < tracker_need;
+  if claim > ENTRY_COUNT then
+    claim := ENTRY_COUNT;
+  end;
+  return pending_all > ENTRY_COUNT - claim;
 end;
 
 -- conflict and room of the read in L1
@@ -355,6 +359,7 @@ var
   o: bus_t;
   pending_all: 0..3;
   pending_own: 0..3;
+  tracker_need: 0..7;
   snoop_need: 0..5;
 begin
   if !l1.valid then
@@ -374,11 +379,13 @@ begin
   end;
   pending_all := pending(l2) + pending(l3) + pending(l4);
   pending_own := pending_of(l2, b) + pending_of(l3, b) + pending_of(l4, b);
+  tracker_need := 2 + pending_all;
   snoop_need := 1 + pending_all;
   if reservation[o] then
+    tracker_need := tracker_need + 2;
     snoop_need := snoop_need + 1;
   end;
-  if l1_short_of_room()
+  if free_entries(tracker) < tracker_need
      | exists n: bus_t do SNOOP_SLOTS - snoop_count[n] < snoop_need end then
     return REFUSED_ROOM;
   end;
@@ -516,7 +523,7 @@ begin
               end;
             end;
           end;
-          -- a read short of tracker room changes no state, so it is left out
+          -- a marked read is refused and changes no state, so it is left out
           if VICTIM_AGAINST_PIPELINE then
             if l1.valid & !short_of_room then
               if l1.line = victim_line then retry := true; end;
@@ -933,6 +940,11 @@ invariant "wait bits point at live entries"
       -> wait_consistent(defer_queue[b].slot[i].wait,
                          tracker[defer_queue[b].slot[i].entry].line, b)
     end end;
+
+-- victim compare flag
+
+invariant "marked read refused"
+  l2.valid -> (l2.short_of_room -> l2.retry);
 
 -- progress
 

@@ -6,7 +6,7 @@ select, between the two bus interfaces and the memory controller. Each copy is
 a hard block of 2,232.00 by 1,489.32 um with bus 0 on its west edge, bus 1 on
 its east edge, memory, BIST, scan and core_clk on the south edge and the
 register port on the north edge. The ports and their behaviour are given in
-doc/interface.rst. This chapter lists what the chip must provide for that
+the Interface chapter. This chapter lists what the chip must provide for that
 behaviour to hold, and the views that are handed over.
 
 Clocks
@@ -78,14 +78,15 @@ with the flow platform's Liberty, revision 0.1.3, which sign-off reads, and not
 with the kit's own revision 0.1.4.
 
 The clock trees inside the block are built for these windows
-(doc/specification.rst, section Clock trees). The data sheet lists the
+(Specification, section Clock trees). The data sheet lists the
 insertion delay from each clock pin to its registers at each corner.
 
 Port budgets
 ------------
 
-Every input is taken to be driven by an sg13g2_buf_2 and every output to drive
-20 fF. The chip must buffer any longer net on its side. A budget counts from
+Every data input is taken to be driven by an sg13g2_buf_2 and every output to
+drive 20 fF. The clock pins are driven by the chip's clock tree (section Clock
+pins in the models). The chip must buffer any longer net on its side. A budget counts from
 the mean arrival of the port's clock at the block's registers, not from the
 clock pin, and the hand-off SDC names the reference register of each port. The
 budgets below are those of the functional mode, and every minimum delay is
@@ -253,7 +254,7 @@ synchronous reset, so its clock must run while it is asserted. A reset must be
 held low for at least two cycles of its own clock. At power-up the four resets
 are asserted together and can be released in any order. Requests can be sent
 once fsbN_req_ready is seen high, which is after the initialization sweep
-(doc/interface.rst, section Initialization sweep).
+(Interface, section Initialization sweep).
 
 A core reset after power-up empties the filter. Before the hub sends requests
 after it, the hub must:
@@ -283,10 +284,10 @@ Bus obligations
 ---------------
 
 Every request that is answered RETRY must be repeated by its agent, because the
-block keeps no record of it (doc/interface.rst, section Results).
+block keeps no record of it (Interface, section Results).
 
 The bus interface must raise fsbN_snp_done once for every snoop taken on
-fsbN_snp, in order, and only when the conditions of doc/interface.rst, section
+fsbN_snp, in order, and only when the conditions of Interface, section
 Snoop channel, hold. A victim entry retires only on these pulses. A missing
 done holds its entry and its snoop queue slot forever, and in time every read
 is answered RETRY. An early done lets a read on the other bus go ahead before
@@ -296,11 +297,11 @@ Memory completions
 ------------------
 
 The memory controller must send exactly one completion on mem_cpl_* for every
-read named in doc/interface.rst, section Memory completion, and for no other.
+read named in Interface, section Memory completion, and for no other.
 The port has no ready, so a completion can be sent in any cycle. A missing
 completion holds a tracker entry and every deferral that waits on it, which
 stalls the in-order defer replies of that bus. The data of a read must be
-ordered behind any write-back that its snoop caused (doc/interface.rst,
+ordered behind any write-back that its snoop caused (Interface,
 section Snoop channel).
 
 Slice strap and error
@@ -326,7 +327,7 @@ BIST ports of the nine SRAMs through the wrapper of each macro. Reads use the
 A_BIST pins of port A and writes the B_BIST pins of port B. The BIST clocks of
 the macros are on core_clk and their bit masks are tied to all ones.
 bist_rdata is driven from a register, and the latency of a read is given in
-doc/interface.rst, section BIST. Hold at the macros' BIST inputs is closed
+Interface, section BIST. Hold at the macros' BIST inputs is closed
 inside the block in both modes.
 
 bist_en may be raised only while the block is idle. The hub stops sending
@@ -342,8 +343,8 @@ Scan
 ----
 
 Every flip-flop is an sg13g2_sdfrbpq_1 on one of eight chains, which runs from
-scan_in[k] to scan_out[k] for chain k. The chains hold 5,941 flops,
-742 or 743 on each chain. Each scan_in and scan_out passes an
+scan_in[k] to scan_out[k] for chain k. The chains hold 5,948 flops,
+743 or 744 on each chain (release 1.3 full run). Each scan_in and scan_out passes an
 sg13g2_buf_2 placed at its pin.
 
 The chains are stitched by location after placement, so their order is fixed
@@ -360,7 +361,7 @@ A lockup latch (sg13g2_dllrq_1, named scan_lockup_N) sits on every hop between
 clock domains. Its gate is the launching flop's clock, and it is transparent
 while that clock is low. It keeps the previous bit on its output until the
 launching clock falls, so a capturing domain clocked later than the launching
-one still takes that bit. The handed-over block contains five
+one still takes that bit. The block of the release 1.3 full run contains five
 lockup latches.
 
 scan_en drives the scan enable of every flop and the test enable of every
@@ -440,41 +441,65 @@ wire that ends on a block pin is checked at the chip level.
 Hand-off
 --------
 
+The block is handed over as the views below, which are written from one
+final database into build/flow/handoff. The record of its runs, with the
+sign-off result, is kept in runs/.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 16 34 50
 
    * - view
+     - file
      - content
    * - GDS
+     - khovsgol_sf.gds
      - the routed block with fill
    * - DEF
+     - khovsgol_sf.def
      - the routed block
    * - LEF
+     - khovsgol_sf.lef
      - outline, pins, obstructions and the TopMetal2 supply pins
    * - Liberty
-     - timing model of the func mode at the slow, typical and fast corners
+     - khovsgol_sf_slow.lib, khovsgol_sf_typical.lib, khovsgol_sf_fast.lib
+     - timing model of the func mode at each corner, with the block's derates
+       in its setup and hold and no driving cell on the clock pins
    * - netlist
+     - khovsgol_sf.v
      - scan-inserted gate-level netlist
    * - SPEF
+     - khovsgol_sf_slow.spef and the other two corners
      - extracted parasitics at each corner
    * - SDC
-     - constraints for the func and shift modes at each corner, with the
-       reference registers of the port budgets resolved
+     - khovsgol_sf_func_slow.sdc, khovsgol_sf_shift_slow.sdc and the other
+       two corners
+     - constraints of the func and shift modes at each corner, with the
+       reference registers of the port budgets resolved and no driving cell
+       on the clock ports
    * - data sheet
-     - port timing at each corner against the clock pins, the worst bit of
-       each port, outputs at 20 fF
-   * - runs/
-     - the record of the runs, with the sign-off result
+     - khovsgol_sf_datasheet.txt
+     - port timing at each corner from the Liberty models, against the clock
+       pins, the worst bit of each port, outputs at 20 fF, and the insertion
+       delay of each clock pin
+   * - manifest
+     - manifest.sha256
+     - SHA-256 of every view above
 
-``make handoff`` builds every view from a clean checkout into build/flow/handoff
-with a SHA-256 manifest (manifest.sha256). flow/handoff.tcl writes the views in
-one session for each corner and mode, and flow/datasheet.py writes the data
-sheet from the three Liberty models. ``make views`` then copies the views below
-into views/, which is under version control and holds the views of the pass of
-record, the sixth full pass with the closing change run twice (SIGNOFF PASS).
-The GDS, DEF, netlist, SPEF and SDC are never committed and come
-from the rebuild.
+``make gds`` builds the block from the RTL, and ``make handoff`` then writes
+the views from its final database. From a clean checkout ``make handoff`` runs
+the whole flow first. It writes the views with ``make handoff-pins``, which
+runs flow/handoff_pins.tcl once for each corner and mode. Every session
+writes the SDC of its corner and mode, and each func session writes the
+corner's Liberty model and copies its SPEF. The func session of the slow corner
+also writes the LEF and copies the GDS, netlist and DEF. The target then checks
+the port drives and loads of the six SDC files (section Clock pins in the
+models), writes the data sheet from the three models with flow/datasheet.py
+and lists every view in the manifest.
+
+``make views`` copies the LEF, the three Liberty models and the data sheet of
+build/flow/handoff into views/, which is under version control. The GDS, DEF, netlist, SPEF and SDC are not committed and
+come from the rebuild.
 
 .. list-table::
    :header-rows: 1
@@ -493,60 +518,49 @@ from the rebuild.
    * - views/khovsgol_sf_datasheet.txt
      - port timing data sheet
 
-The LEF, the Liberty views and the data sheet name their generator and the
-pass they come from in their first lines. They are listed under [[rebuilt]] in
-the sign-off configuration, so the rebuilt check compares them with those of
-the rebuild, the Liberty figures within 1%; it passed in the pass of record's
-sign-off run, and in the release 1.0 run, whose rebuild from a clean checkout
-gave views equal to the committed ones byte for byte. The views are
-handed over only when they all come from one such rebuild.
+The LEF, the Liberty models and the data sheet name their generator, its make
+target (``make handoff-pins``) and the run they come from (release 1.3 full
+run) in their first lines. They are listed under
+[[rebuilt]] in the sign-off configuration (signoff/khovsgol_sf.toml), so the
+rebuilt check compares the committed views with those that ``make handoff``
+has just written. They must be equal, apart from the Liberty figures, which
+must agree within 1%. The views are handed over only when they all come from
+one such rebuild.
 
-The Liberty views are timing models extracted from the routed block with its
-extracted parasitics, each timed at its own corner with that corner's
-bus-clock offsets. They give scalar setup and hold at the inputs,
-clock-to-output delay against load at the outputs and the insertion delay of
-each clock pin.
-The shift mode has no model and is covered by the block's own sign-off and its
-SDC.
-
-The models of release 1.0 carry no on-chip variation derate, because
-write_timing_model sets the derates aside. The chip applies its own derates at
-the top level, to the model's arcs as a whole, and that does not reproduce the
-block's own timing under its 5% derates. This is an open weakness of release
-1.0's hand-off, which the derated models of release 1.1 address (section
-Derated models). The read-back (``make check-handoff-readback``) builds a top
-level from the LEF and each corner's model, with a register on every port, and
-compares the slack of every port path with the block's own timing on the routed
-database. On the pass of
-record, with derates off in both views, the 768 port paths of each corner
-agree within 1.1 ps. With the block's 5% derates in both views, applied at the
-top to the model's arcs, the outputs still agree within 1.1 ps, but the
-block's own figures for its inputs differ from the model by up to 0.209 ns in
-setup and 0.157 ns in hold at the slow corner (0.086 and 0.069 ns at the fast
-corner). The model is the optimistic side of every such difference, because
-its setup and hold leave out the derates.
-
-The read-back times the func mode only and leaves out 42 ports:
-
-- slice_id (3 bits), which is timed by a maximum delay alone
-- the bits of reg_rdata that are tied to 0 (9 bits)
-- scan_en, which a case setting holds constant
-- the inputs with no load inside the block (29 bits of mem_cpl_addr, reg_addr
-  and reg_wdata).
+The Liberty models are extracted from the routed block with its extracted
+parasitics. Each is timed at its own corner with that corner's bus-clock
+offsets (section Clocks). A model contains scalar setup and hold times at the
+inputs, clock-to-output delays against load at the outputs and the minimum and
+maximum insertion delay of each clock pin. Within each pin the timing groups
+are sorted by related pin and timing type, because write_timing_model lists
+them in no fixed order and a rebuild must give the same file. The shift mode
+has no model and is covered by the block's own sign-off and its SDC.
 
 Derated models
 --------------
 
-The Liberty models of release 1.1 carry the block's derates (0.95 early and
-1.05 late on its cell and net delays) in their setup and hold. Each setup is
-measured with the data late and the clock early inside the block, and each hold
-with the data early and the clock late. The clock-to-output arcs are written
-without derates, as in release 1.0, because the block's derate scales the whole
-path from the clock pin to the output and the chip's derate on the arc does the
-same. The comment line of each model names flow/handoff_derated.tcl and says
-that its setup and hold carry the block's derates. The LEF, SDC, SPEF, GDS,
-DEF and netlist are those of ``make handoff``, the LEF with the new generator
-in its first line.
+The setup and hold times of the models carry the block's on-chip variation
+derates, 0.95 early and 1.05 late on its cell and net delays
+(constraints/ocv.sdc). Each setup time is measured with the data late and the
+clock early inside the block, and each hold time with the data early and the
+clock late. The clock-to-output delays carry no derate, because the chip's
+derate on such an arc scales the whole path from the clock pin to the output,
+as the block's own derate does. The comment line of each model says that its
+setup and hold carry the block's derates.
+
+write_timing_model sets the derates aside, so the derates are added to the
+model afterwards. A second session (flow/handoff_margins.tcl) reads the
+corner's hand-off SDC without its port delays, loads and derates, launches
+every data input from an ideal clock and measures the worst setup and hold of
+each input against each clock edge. It measures them first without derates
+and then with the block's own. flow/derate_model.py checks that every margin
+measured without derates equals the model's figure within 1 ps, and adds the
+difference between the two margins to that figure. The log of ``make
+handoff`` gives the range by which the setup and hold values moved at each
+corner. The data sheet is written from the derated models, so its setup and
+hold times carry the derates too.
+
+The chip must apply its derates to the block's instance as follows.
 
 .. list-table::
    :header-rows: 1
@@ -568,121 +582,117 @@ In SDC this reads as follows, with the instance named u_sf:
    set_timing_derate -early 0.95 -cell_delay [get_cells u_sf]
    set_timing_derate -late 1.05 -cell_delay [get_cells u_sf]
 
-Release 1.1's views are committed in views/release_1_1/ (abstract LEF, the
-three derated Liberty models and the data sheet), apart from release 1.0's in
-views/. Each names flow/handoff_derated.tcl and the ECO in its first line or
-comment. Within each pin of these models the timing groups are sorted by
-related pin and timing type, since write_timing_model lists them in no fixed
-order.
-
 A derate of the instance other than these moves the clock-to-output delays in
-proportion, and a smaller one makes the outputs optimistic. A check derate
-(-cell_check) of the chip must not reach the block's instance, because the
+proportion, and a smaller one makes the outputs optimistic. A check derate of
+the chip (-cell_check) must not reach the block's instance, because the
 derates are already in the model's setup and hold. The chip's nets up to the
 block's pins take the chip's own derates.
-
-``make handoff-derated`` writes the views into FLOW_DIR/handoff from the final
-database and its SPEF, GDS, DEF and netlist, and then the data sheet from the
-derated models, so that the data sheet's setup and hold carry the derates too.
-write_timing_model gives the same model with the block's derates, without them
-and with 10% derates on cell delays, net delays and cell checks, so the derates
-are added afterwards. flow/handoff_derated.tcl writes the model as in release 1.0. A
-second session (flow/handoff_margins.tcl) reads the corner's hand-off SDC
-without its port delays and loads, launches every input from an ideal clock and
-measures the worst setup and hold of each input against each clock, first
-without derates and then with the block's own (constraints/ocv.sdc).
-flow/derate_model.py checks that every margin without derates equals the
-model's figure within 1 ps and adds the difference to the figure. In the
-derated hand-off of the release 1.0 database every figure was raised, by the
-following amounts.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 35 40
-
-   * - corner
-     - setup raised by
-     - hold raised by
-   * - slow
-     - 0.051 to 0.210 ns
-     - 0.051 to 0.160 ns
-   * - typical
-     - 0.032 to 0.130 ns
-     - 0.032 to 0.103 ns
-   * - fast
-     - 0.022 to 0.086 ns
-     - 0.022 to 0.071 ns
-
-``make check-handoff-readback-derated`` runs the read-back with the block's
-derates in both views, those of the hand-off SDC on the block and those of the
-table above on the model in the top. A port path passes when the two slacks
-agree within 20 ps, and a model with more slack than the block by more than
-20 ps fails. ``make check-handoff-readback-derated-fails`` reads release 1.0's
-models in the same way at the slow corner and must find fsb1_snp_ready
-optimistic beyond the limit. READBACK_HANDOFF and READBACK_FLOW name the views
-and the database that are compared. The figures below come from the derated
-read-back on the release 1.0 database, with the derated models written from
-it. The 768 port paths of each corner were compared, with the ports left out
-that are listed above.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 21 21 21 21
-
-   * - corner
-     - setup, model optimistic
-     - setup, model pessimistic
-     - hold, model optimistic
-     - hold, model pessimistic
-   * - slow
-     - 0.8 ps
-     - 0.2 ps
-     - 0.3 ps
-     - 0.5 ps
-   * - typical
-     - 0.9 ps
-     - 0.2 ps
-     - 0.1 ps
-     - 0.8 ps
-   * - fast
-     - 1.1 ps
-     - 0.1 ps
-     - 0.1 ps
-     - 1.0 ps
-
-The inputs agree within 0.01 ps. The residual lies in the outputs, whose
-clock-to-output arcs the chip derates as a whole, and goes both ways by up to
-1.1 ps. It is as large as without derates, where release 1.0's models agree
-within 1.1 ps too, and its largest optimistic part is in the setup of
-err_uncorrectable. In the failing case, release 1.0's models have 410 of the
-768 port paths of the slow corner over the limit, every one of them optimistic, by
-up to 209.5 ps in setup and 157.4 ps in hold.
-
-With four threads the derated views of the release 1.0 database took 9 min.
-The func session of a corner took 2 to 3 min, of which the margin session took
-70 to 80 s, and the shift session took under 1 min. The derated read-back took 2 min
-for the three corners, run side by side with one thread each, and its failing
-case 2 min for the slow corner.
 
 Clock pins in the models
 ------------------------
 
-Release 1.2's models are written from the pins (``make handoff-pins``): the
-model, the margin session and the hand-off SDC have no driving cell on the four
-clock ports, while the data ports keep the boundary's sg13g2_buf_2 and load.
-Its read-back (``make check-handoff-readback-pins``) times the block from its
-pins in the same way, and it fails on release 1.1's models. The rest of this
-section applies to releases 1.0 and 1.1 only.
+The chip drives the four clock ports (core_clk, fsb0_clk, fsb1_clk and
+cfg_clk) from its own clock tree. The models, the margin session and the
+hand-off SDC are therefore written with no driving cell on these ports. The
+data inputs keep the sg13g2_buf_2 of the boundary constraints and the outputs
+their 20 fF load, as under Port budgets. The block's own sign-off keeps the
+sg13g2_buf_2 on the clock ports too (constraints/boundary.sdc), and only the
+hand-off leaves it out.
 
-The boundary constraints drive every input of the block, its four clock ports
-included, from an sg13g2_buf_2, and the models of releases 1.0 and 1.1 were
-written under them. write_timing_model counts the buffer's delay on each clock pin into
-every arc that starts there. A chip clock tree that drives the pin directly has
-no such buffer, so in the chip's timing each model places the block's clock
-later than it is, by the amounts below. They come from the same database
-written with and without the buffer on the clock ports (``make
-probe-clock-drive``, release 1.1 clean run), and release 1.0's database gives
-the same figures.
+Every setup, hold and clock-to-output arc of a model counts from the clock pin
+and contains the block's own clock tree. The chip times its clock tree up to
+the pin. The insertion delay of each clock pin, which the data sheet lists too,
+is given for building the chip's clock tree and enters no timing check.
+
+``make handoff`` checks the port drives and loads of every hand-off SDC with
+checks/handoff_pin_drives.py. The four clocks must be defined on their own
+ports, no clock port may have a drive, every data input must be driven by an
+sg13g2_buf_2 and every output must have a load of 20 fF.
+``make check-handoff-pin-drives`` runs the same check on the views named by
+READBACK_HANDOFF.
+
+``make check-handoff-readback-pins`` reads the views back at each corner and
+compares them with the block's own timing. It builds a top level from the LEF
+and the corner's model, with a register (sg13g2_dfrbpq_1) on every data port,
+clocked by the port's clock, and times it with the block's clock definitions.
+A second session times the routed database with its extracted parasitics and
+the corner's hand-off SDC. In place of the SDC's port delays and loads it
+reads those that the top's registers give. Both views carry the block's
+derates. The block session takes those of its SDC, and the top applies those
+of the table in section Derated models to the model. The block session also
+leaves out any drive of a clock port that the hand-off SDC gives, so both
+views time the block from its pins.
+
+Each port path (a port, setup or hold, and a clock at the path's end) is
+compared. The check passes when the slacks of the two views agree within
+20 ps, whichever side is larger. It also fails on a path found in one view
+only, on a pin that the LEF and a model do not share and on a hand-off SDC
+without derates. READBACK_HANDOFF and READBACK_FLOW name the views and the
+database that are compared (build/flow/handoff and build/flow by default).
+``make signoff`` runs the check with the project's own checks. Its failing
+case, ``make check-handoff-readback-pins-fails``, reads release 1.1's models
+with release 1.1's database at the slow corner and must find core_clk paths
+optimistic beyond the limit. It needs release 1.1's build and runs only where
+that release is rebuilt (section Earlier releases).
+
+The read-back times the func mode only. It leaves out the following ports,
+and lists them with the reason:
+
+- slice_id, whose maximum delay ignores clock latency and so has no form in a
+  model whose arcs count from a clock pin
+- the outputs driven by a tie cell (bits of reg_rdata tied to 0)
+- scan_en, which a case setting holds constant
+- the inputs with no load inside the block (bits of mem_cpl_addr, reg_addr
+  and reg_wdata).
+
+On release 1.0's database these were 42 ports (3 bits of slice_id, 9 bits of
+reg_rdata, scan_en and 29 inputs without load), and 768 port paths were
+compared at each corner.
+
+In release 1.2's clean run the read-back of release 1.2's models, which are
+made in the same way, agreed within 1.1 ps.
+
+Earlier releases
+----------------
+
+The models of releases 1.0 and 1.1 carry weaknesses that release 1.3's do not.
+Release 1.2's models are made in the same way as release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 24 24
+
+   * - release
+     - views
+     - setup and hold
+     - clock pins
+   * - 1.0
+     - views/ at commit fdae1eb
+     - without derates
+     - sg13g2_buf_2 counted
+   * - 1.1
+     - views/release_1_1/
+     - derated
+     - sg13g2_buf_2 counted
+   * - 1.2
+     - views/release_1_2/
+     - derated
+     - no driving cell
+
+Release 1.0's setup and hold times carry no derate, so the chip's derates on
+the model's arcs do not reproduce the block's own timing under its 5% derates.
+On release 1.0's database, with the derates of section Derated models applied
+in the top, the model was optimistic at the inputs by up to 0.209 ns in setup
+and 0.157 ns in hold at the slow corner (0.086 and 0.069 ns at the fast
+corner).
+
+The models of releases 1.0 and 1.1 were written with the sg13g2_buf_2 of the
+boundary constraints on the clock ports. write_timing_model counts the
+buffer's delay into every arc that starts at a clock pin, so a chip whose
+clock tree drives the pin directly sees the block's clock later than it is, by
+the amounts below. ``make probe-clock-drive`` measured them after release 1.1's
+clean run, on that run's database, by writing each model with and without the
+buffer. Release 1.0's database gave the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -709,17 +719,21 @@ the same figures.
      - 14.4 ps
      - 11.6 ps
 
-Every clock-to-output and insertion arc of a clock is later by its amount, every
-hold time is larger and every setup time smaller. At the chip, hold of the
-paths that start at the block's outputs and setup of the paths that end at
+Every clock-to-output and insertion arc of a clock is later by its amount,
+every hold time is larger and every setup time smaller. At the chip, hold of
+the paths that start at the block's outputs and setup of the paths that end at
 its inputs are therefore optimistic by up to the amount of the port's clock,
-while the other two checks are pessimistic by about the same amount. With
-either of these releases, those two kinds of path must close at the chip with
-that much extra slack. The derated read-back of release 1.1 times the block
-with the same buffer, so it does not show the difference.
+and the other two checks are pessimistic by about as much. With either
+release, those two kinds of path must close at the chip with that much extra
+slack. In release 1.1's models the setup and hold times moved by 0.95 and 1.05
+times the amount, because the block's derates applied to the buffer's delay
+too (80.0 ps in setup and 88.4 ps in hold for core_clk at the slow corner).
 
-The models of release 1.1 and those written from the pins on the same database
-differ by exactly the amount in clock-to-output and insertion arcs. Setup and
-hold moved by 0.95 and 1.05 times the amount (core_clk at the slow corner:
-setup 80.0 ps, hold 88.4 ps), because the block's derates also applied to the
-buffer's delay when release 1.1's checks were written.
+The read-backs of these releases time the block with the same buffer on its
+clock ports and so do not show this weakness. ``make check-handoff-readback``
+compares release 1.0's models without derates in either view, and
+``make check-handoff-readback-derated`` compares release 1.1's with derates in
+both. These two, and the failing cases on release 1.1's views
+(``make check-handoff-readback-pins-fails`` and
+``make check-handoff-pin-drives-fails``), run at commit
+fdae1eb, where releases 1.0 to 1.2 are rebuilt.

@@ -142,6 +142,12 @@ for {set round 1} {$round <= 2} {incr round} {
     set moved [move_hold_cells_to_loads]
     utl::info FLW 78 "round $round: $moved hold cells moved beside their loads"
     if {!$moved} break
+    # A moved cell's nets keep global guides that no longer reach it, and
+    # repair_design stops on such a net (RSZ-0074, release 1.3's sixth run).
+    # Every net is estimated from placement, and the nets that were there
+    # take their extracted parasitics again.
+    estimate_parasitics -placement
+    read_corner_spef $flow/routed.spef
     repair_design -slew_margin 10 -cap_margin 10
     repair_hold -hold_margin 0.03 -max_buffer_percent 8
     report_eco "round $round: hold cells beside their loads, repaired again"

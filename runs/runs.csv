@@ -49,3 +49,9 @@ release_1_1_base,e2b3956,final,32,41337,32567,2222.40 x 1481.76,0.066,0.000,0.03
 release_1_1,2557e82,final,32,41403,32670,2222.40 x 1481.76,0.066,0.000,0.032,0,0,,release_1_1.rst
 eco2,2557e82,final,32,41394,32659,2222.40 x 1481.76,0.045,0.000,0.031,0,0,,eco2.rst
 release_1_2_clean,2557e82,final,32,41394,32659,2222.40 x 1481.76,0.045,0.000,0.031,0,0,,release_1_2.rst
+release_1_3_run1,aac6751,global_route,32,45839,,2222.40 x 1481.76,-2.018,-91.769,-0.036,,,,release_1_3.rst
+release_1_3_run2,3559f1f,repair,32,,,2222.40 x 1481.76,-2.115,-81.999,0.000,,,,release_1_3.rst
+release_1_3_run3,d8bb670,repair,32,,,2222.40 x 1481.76,-2.118,-12.680,0.000,,,,release_1_3.rst
+release_1_3_run4,0d7cee3,repair,32,,,2222.40 x 1481.76,-1.250,-7.668,0.000,,,,release_1_3.rst
+release_1_3_run5,a538134,repair,32,,,2222.40 x 1481.76,-0.931,-6.657,0.000,,,,release_1_3.rst
+release_1_3_run6,a39907e,routed,32,,,2222.40 x 1481.76,-1.062,-24.306,-0.010,0,0,,release_1_3.rst

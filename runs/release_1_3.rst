@@ -193,9 +193,13 @@ from placement for that reason, and flow/eco.tcl now does the same after each
 move of hold cells (commit b62ff89). ``make final`` was started again on the
 same build folder at 06:39 UTC and redid only the change stage, which passed
 that point with the worst setup slack at -0.684 ns on the estimates and went
-on to route the changed nets. «RESUMESTATE»
+on to route the changed nets. It ended at 06:58 UTC, and its extracted
+database is 0.800 ns short of setup at the slow corner of the func mode (hold
++0.026 ns at the fast corner, the worst of the six scenes), against -0.144 ns
+after the change stage of release 1.0's pass of record. The first closing
+change was running when this record was written.
 
-Nothing after the change stage has run for release 1.3: the two closing
+Nothing after the change stage has finished for release 1.3: the two closing
 changes, the final database, the GDS, the hand-off views, sign-off and the
 project's checks on the database. The build folder was
 /var/cache/khovsgol-sf/r13, linked as build/ from a clone of main; since every

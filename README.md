@@ -14,7 +14,7 @@ Release 1.3 is a new full run of the flow from the RTL of release 1.1 with three
 
 The ID register reads version 0x03. Release 1.1's patches of the RTL, bench, model, vectors and tests are folded into the sources, so rtl/ holds release 1.3's RTL and `make signoff` builds and signs off release 1.3 alone. `make handoff` writes the models from the clock pins with the block's derates, as release 1.2's were. The record is runs/release_1_3.rst.
 
-Release 1.3 is not laid out or signed off yet. The victim compare's flag went through five full runs, each stopped at its first timing report on a path that the flag had made, before the flag was built from registered bits alone (runs/release_1_3.rst, section The victim compare's flag). The sixth run, of commit a39907e, met setup after the repair that follows the clock trees (+0.025 ns at the slow corner), and its extracted routed database was 1.062 ns short before the change stage, against 0.805 ns in release 1.0's pass of record; the flow's change and closing stages are what closed release 1.0 from there. Its change stage stopped on a global route that no longer reached a moved hold cell's net (RSZ-0074); the stage now estimates those nets from placement, as the closing change does, and was running again at the time of this record. Nothing after it has run for release 1.3, so release 1.2 (below) is the last signed-off layout, and views/ still holds release 1.0's views, which the sign-off configuration's rebuilt check will compare with release 1.3's until `make views` replaces them.
+Release 1.3 is not laid out or signed off yet. The victim compare's flag went through five full runs, each stopped at its first timing report on a path that the flag had made, before the flag was built from registered bits alone (runs/release_1_3.rst, section The victim compare's flag). The sixth run, of commit a39907e, met setup after the repair that follows the clock trees (+0.025 ns at the slow corner), and its extracted routed database was 1.062 ns short before the change stage, against 0.805 ns in release 1.0's pass of record; the flow's change and closing stages are what closed release 1.0 from there. Its change stage stopped on a global route that no longer reached a moved hold cell's net (RSZ-0074); the stage now estimates those nets from placement, as the closing change does, and its rerun ended with the extracted database 0.800 ns short (release 1.0's pass of record: 0.144 ns after its change stage). The first closing change was running at the time of this record. Nothing after the change stage has finished for release 1.3, so release 1.2 (below) is the last signed-off layout, and views/ still holds release 1.0's views, which the sign-off configuration's rebuilt check will compare with release 1.3's until `make views` replaces them.
 
 Tests of the mends: tests/cases/tracker_limit_low_both_reserved.case and tests/cases/victim_refused_younger_read.case in the bench's cases run, and a four-state power-up bench with the resets released in the worst order (`make check-powerup` on the RTL, `make check-powerup-netlist` on the synthesized and final netlists). The two cases and the power-up bench on the RTL fail on release 1.1's RTL, and both power-up targets have a failing case on a copy whose hold follows the core reset alone. The Murphi pipeline model follows the new victim compare (Protocol models).
 

@@ -55,3 +55,4 @@ release_1_3_run3,d8bb670,repair,32,,,2222.40 x 1481.76,-2.118,-12.680,0.000,,,,r
 release_1_3_run4,0d7cee3,repair,32,,,2222.40 x 1481.76,-1.250,-7.668,0.000,,,,release_1_3.rst
 release_1_3_run5,a538134,repair,32,,,2222.40 x 1481.76,-0.931,-6.657,0.000,,,,release_1_3.rst
 release_1_3_run6,a39907e,routed,32,,,2222.40 x 1481.76,-1.062,-24.306,-0.010,0,0,,release_1_3.rst
+release_1_3_run6_eco,b62ff89,eco,32,,,2222.40 x 1481.76,-0.800,-13.958,0.026,,,,release_1_3.rst

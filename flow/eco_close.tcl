@@ -129,6 +129,12 @@ report_close "estimates for new nets, extracted parasitics read again"
 if {[sta::worst_slack_cmd max] * 1e9 < 0.05} {
     repair_timing -setup -setup_margin 0.25 -repair_tns 100 -max_passes 1000 \
         -skip_buffer_removal -skip_gate_cloning
+    # repair_timing can string rebuffer cells on a side path: in the sixth
+    # run of release 1.3 the second closing change's round left 21 sg13g2_buf_1 in a
+    # row on the path to u_decision.merged_view[31], which its estimates
+    # timed at +0.031 ns and the routed database at -0.176 ns. Chains of
+    # three or more go, as after the earlier repairs (flow/common.tcl).
+    remove_buffer_chains
     read_corner_spef $flow/$close_from.spef
     report_close "setup repaired with buffering, extracted parasitics read again"
     utl::info FLW 105 [format "buffering round: worst setup slack %.3f ns on the extracted parasitics" \
@@ -141,7 +147,42 @@ if {[sta::worst_slack_cmd max] * 1e9 < 0.05} {
 # again: the fifth full pass left it on 25 pins (up to 1.22 ns) after that
 # stage. Repaired here on the extracted parasitics, with estimates for the
 # nets that the repair makes, ahead of the SRAM pins and hold.
+#
+# The fanout limit of the cells' Liberty (8) counts antenna diodes as loads,
+# and sign-off leaves them aside. A net that the antenna repair has taken
+# over 8 loads with diodes alone is kept out of this repair: in the sixth
+# run of release 1.3 the second closing change split such a net (merged_victim_tag[15]
+# with two diodes) with an sg13g2_buf_1 placed 200 um from the loads it took,
+# which its placement estimate timed at +0.055 ns and the routed database at
+# -0.763 ns.
+proc diode_only_fanout_nets {limit} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set loads 0
+        set diodes 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr loads
+            if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+                incr diodes
+            }
+        }
+        if {$loads > $limit && $loads - $diodes <= $limit} {
+            lappend nets [$net getName]
+        }
+    }
+    return $nets
+}
+set diode_fanout [diode_only_fanout_nets 8]
+utl::info FLW 205 "[llength $diode_fanout] nets over the fanout limit by antenna diodes alone kept out of repair_design"
+foreach name $diode_fanout {
+    set_dont_touch [get_nets $name]
+}
 repair_design -slew_margin 0 -cap_margin 0
+foreach name $diode_fanout {
+    unset_dont_touch [get_nets $name]
+}
 read_corner_spef $flow/$close_from.spef
 report_close "slew and load repaired to the flow's targets"
 

@@ -93,11 +93,12 @@ budgets below are those of the functional mode, and every minimum delay is
 0 ns.
 
 The column "as met" gives the worst bit of each group at the slow corner, taken
-from the data sheet of the pass of record (views/khovsgol_sf_datasheet.txt,
-sixth full pass with the closing change run twice) and counted from the pin of the
-port's own clock. An input that also reaches registers of another clock (the
-ready inputs of the defer and snoop channels reach core_clk registers too) has
-a second row in the data sheet.
+from the data sheet of release 1.3's run (views/khovsgol_sf_datasheet.txt, the
+sixth run of release 1.3 with the closing change run twice, setup and hold with
+the block's derates) and counted from the pin of the port's own clock. An input that also reaches registers of another clock (the
+ready inputs of the defer and snoop channels, and rst_cfg_n, which a core_clk
+synchronizer takes for the register port's hold, reach core_clk registers too)
+has a second row in the data sheet.
 It is the setup time of an input and the latest clock-to-output delay of an
 output at 20 fF. The data
 sheet also gives the hold times, the earliest output delays and the typical and
@@ -115,13 +116,13 @@ fast corners.
        fsb0_req_did, fsb0_dfr_ready, fsb0_snp_ready, fsb0_snp_done
      - in
      - valid 3.8 ns after the edge
-     - setup 2.656 ns
+     - setup 2.651 ns
    * - fsb0_req_ready, fsb0_rsp_valid, fsb0_rsp_did, fsb0_rsp_agent,
        fsb0_rsp_result, fsb0_dfr_valid, fsb0_dfr_did, fsb0_dfr_agent,
        fsb0_snp_valid, fsb0_snp_addr, fsb0_snp_kind
      - out
      - required 3.4 ns before the next edge
-     - 1.614 ns after the edge
+     - 1.540 ns after the edge
 
 .. list-table:: Bus 1, fsb1_clk
    :header-rows: 1
@@ -135,13 +136,13 @@ fast corners.
        fsb1_req_did, fsb1_dfr_ready, fsb1_snp_ready, fsb1_snp_done
      - in
      - valid 3.8 ns after the edge
-     - setup 2.640 ns
+     - setup 3.009 ns
    * - fsb1_req_ready, fsb1_rsp_valid, fsb1_rsp_did, fsb1_rsp_agent,
        fsb1_rsp_result, fsb1_dfr_valid, fsb1_dfr_did, fsb1_dfr_agent,
        fsb1_snp_valid, fsb1_snp_addr, fsb1_snp_kind
      - out
      - required 3.4 ns before the next edge
-     - 1.620 ns after the edge
+     - 1.650 ns after the edge
 
 .. list-table:: Memory completion, core_clk
    :header-rows: 1
@@ -154,7 +155,7 @@ fast corners.
    * - mem_cpl_valid, mem_cpl_bus, mem_cpl_addr
      - in
      - valid 4.2 ns after the edge
-     - setup -0.682 ns
+     - setup -0.265 ns
 
 .. list-table:: Register port, cfg_clk
    :header-rows: 1
@@ -167,11 +168,11 @@ fast corners.
    * - reg_req, reg_we, reg_addr, reg_wdata
      - in
      - valid 20 ns after the edge
-     - setup 0.242 ns
+     - setup 0.413 ns
    * - reg_ack, reg_rdata
      - out
      - required 20 ns before the next edge
-     - 2.722 ns after the edge
+     - 2.869 ns after the edge
 
 .. list-table:: BIST, core_clk
    :header-rows: 1
@@ -184,11 +185,11 @@ fast corners.
    * - bist_en, bist_sel, bist_we, bist_re, bist_addr, bist_wdata
      - in
      - valid 4.2 ns after the edge
-     - setup 0.145 ns
+     - setup 0.193 ns
    * - bist_rdata
      - out
      - required 4.2 ns before the next edge
-     - 2.601 ns after the edge
+     - 2.491 ns after the edge
 
 .. list-table:: Scan, core_clk or the test clock
    :header-rows: 1
@@ -201,11 +202,11 @@ fast corners.
    * - scan_in
      - in
      - valid 4.2 ns after the edge, 10 ns in shift
-     - setup 0.152 ns
+     - setup 0.437 ns
    * - scan_out
      - out
      - required 4.2 ns before the next edge, 10 ns in shift
-     - 3.885 ns after the edge
+     - 4.047 ns after the edge
    * - scan_en
      - in
      - held at 0 in func and at 1 in shift, not timed
@@ -229,22 +230,22 @@ fast corners.
      - out
      - core_clk
      - required 4.2 ns before the next edge
-     - 3.629 ns after the edge
+     - 3.497 ns after the edge
    * - rst_core_n
      - in
      - core_clk
      - valid 4.2 ns after the edge
-     - setup -0.794 ns
+     - setup -0.377 ns
    * - rst_fsb0_n, rst_fsb1_n
      - in
      - own bus clock
      - valid 3.8 ns after the edge
-     - setup -0.317 ns
+     - setup 0.030 ns
    * - rst_cfg_n
      - in
      - cfg_clk
      - valid 20 ns after the edge
-     - setup -0.947 ns
+     - setup -1.032 ns
 
 Resets
 ------
@@ -393,9 +394,10 @@ connects to these pins on TopMetal2.
 
 Static IR drop is held to 3% of the supply on each rail, measured from the
 block's pins with ideal supplies there, at the power of the sustained workload
-in the functional mode at the typical corner. The sign-off run of the pass of
-record gives 0.116% (1.40 mV) on VDD and 0.124% (1.49 mV) on VSS. The drop
-in the chip grid ahead of those pins is in addition.
+in the functional mode at the typical corner. The sign-off run of release 1.3
+(the record run on the sixth run's final database) gives 0.118% (1.41 mV) on
+VDD and 0.110% (1.32 mV) on VSS. The drop in the chip grid ahead of those pins
+is in addition.
 
 .. list-table::
    :header-rows: 1
@@ -435,7 +437,7 @@ rerouted nets in up to three rounds. In the first change stage a pin that the
 diodes leave over the ratio gets an sg13g2_buf_8 beside it, so that the long
 wire ends on the larger gate of the buffer. The sign-off antenna check
 (check_antennas with the kit's rules) reports no net over the ratio on the
-routed block of the pass of record. It covers the block's own wires. A chip
+final database of release 1.3's sixth run. It covers the block's own wires. A chip
 wire that ends on a block pin is checked at the chip level.
 
 Hand-off
@@ -638,16 +640,21 @@ that release is rebuilt (section Earlier releases).
 The read-back times the func mode only. It leaves out the following ports,
 and lists them with the reason:
 
-- slice_id, whose maximum delay ignores clock latency and so has no form in a
-  model whose arcs count from a clock pin
+- slice_id and rst_cfg_n, whose maximum delays (slice_id to its registers,
+  rst_cfg_n to the core_clk synchronizer of the register port's hold) ignore
+  clock latency and so have no form in a model whose arcs count from a clock
+  pin; the check leaves out every path of such a port, so rst_cfg_n's path to
+  its cfg_clk synchronizer is not read back either
 - the outputs driven by a tie cell (bits of reg_rdata tied to 0)
 - scan_en, which a case setting holds constant
 - the inputs with no load inside the block (bits of mem_cpl_addr, reg_addr
   and reg_wdata).
 
-On release 1.0's database these were 42 ports (3 bits of slice_id, 9 bits of
-reg_rdata, scan_en and 29 inputs without load), and 768 port paths were
-compared at each corner.
+On the final database of release 1.3's sixth run these were 43 ports (3 bits
+of slice_id, rst_cfg_n, 9 bits of reg_rdata, scan_en and 29 inputs without
+load), and 766 port paths were compared at each corner. In the ``make
+signoff`` run of that database the views agreed within 2.7 ps at every
+corner.
 
 In release 1.2's clean run the read-back of release 1.2's models, which are
 made in the same way, agreed within 1.1 ps.

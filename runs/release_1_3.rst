@@ -199,9 +199,106 @@ database is 0.800 ns short of setup at the slow corner of the func mode (hold
 after the change stage of release 1.0's pass of record. The first closing
 change was running when this record was written.
 
-Nothing after the change stage has finished for release 1.3: the two closing
-changes, the final database, the GDS, the hand-off views, sign-off and the
-project's checks on the database. The build folder was
-/var/cache/khovsgol-sf/r13, linked as build/ from a clone of main; since every
-stage hangs on a content stamp of its inputs, a clone of a later commit with
-the same link goes on from the last stage that finished.
+The first closing change was stopped with the session at 07:06 UTC and
+``make final THREADS=8`` was started again at 07:22 UTC on the same build
+folder, in a clone of 449f66f, which redid the closing changes from their
+start. Worst slack at the slow corner of the func mode (hold: the worst of the
+six scenes, the typical corner), from the flow's reports:
+
+======================================  ==========  ==========
+stage                                   setup (ns)  hold (ns)
+======================================  ==========  ==========
+first closing change, after sizing      -0.357      +0.026
+first closing change, routed,           -0.024      +0.031
+extracted
+second closing change, before routing   +0.055      +0.031
+(estimates for its changed nets)
+final database, extracted               -0.763      +0.030
+======================================  ==========  ==========
+
+The final database's worst paths all started at merged_victim_tag[15]. The
+first closing change's antenna repair had put two diodes on that register's
+buffered net, which took it to 9 loads against the cells' fanout limit of 8.
+The second closing change's repair_design split the net with an sg13g2_buf_1
+placed about 200 um from the loads that it took, which the placement estimate
+timed as short and the router made a 0.21 pF net (1.09 ns). Sign-off counts
+fanout without antenna diodes, so the split bought nothing. A second path, to
+u_decision.merged_view[31], ran through 21 sg13g2_buf_1 in a row that the
+buffering round of the second closing change had strung (-0.176 ns).
+
+Commit 57a2625 changes the closing change (flow/eco_close.tcl) in two places:
+nets over the fanout limit by antenna diodes alone are kept out of its
+repair_design, and chains of three or more rebuffer cells that its buffering
+round leaves are removed, as after the earlier repairs. ``make final
+THREADS=8`` was started at 08:50 UTC on the same build folder in a clone of
+that commit and redid both closing changes and the final stage:
+
+======================================  ==========  ==========
+stage                                   setup (ns)  hold (ns)
+======================================  ==========  ==========
+first closing change, routed,           +0.001      +0.030
+extracted (3 nets kept out of
+repair_design)
+second closing change, before routing   +0.051      +0.030
+(5 nets kept out)
+final database, extracted               +0.060      +0.030
+======================================  ==========  ==========
+
+The final stage ended at 09:15 UTC. On the final database 5 nets have more
+than 8 loads when diodes are counted and none has more than 8 without them
+(a scratch count over the database's nets). ``make gds handoff routed_image``
+then wrote the GDS, the hand-off views from the clock pins with the block's
+derates, the data sheet and runs/routed.png; ``make views`` copied the views
+into views/ (commit 23395b2).
+
+Sign-off
+--------
+
+The first ``make signoff`` on the final database asked for ``--release
+--record`` together, which sign-off refuses (SIGNOFF ERROR: the record is
+written in a run of its own); the project's nine checks passed in that
+attempt. The record was then written by ``signoff run
+signoff/khovsgol_sf.toml -j 8 --out build/signoff/record --record`` in the
+clone at 23395b2 (SIGNOFF PASS, 31 checks passed, record not applicable since
+it writes the figures; ended 10:00:06 UTC), and runs/signoff.csv committed
+(142e4b0). The new register-port exception moved exceptions from 10 to 11 and
+max_delays_ns from 48.47 to 76.94.
+
+The release run is ``make signoff THREADS=8 SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--release`` in the clone at 142e4b0 on the same build folder,
+10:22:31 to 10:34:00 UTC, return code 0. Every flow stage was up to date by
+its content stamp, so only sign-off and the project's checks ran.
+runs/signoff_release_1_3.txt holds its output and that of the record run.
+
+======================  ====================================================
+item                    value
+======================  ====================================================
+sign-off                SIGNOFF PASS khovsgol_sf, 32 checks passed (record
+                        17 of 17), not applicable: frozen, levels
+setup, hold             +0.060 ns, +0.030 ns (sign-off's slack check)
+goals                   5 of 5 (setup at least 0.030 ns, hold at least
+                        0.010 ns among them)
+power                   75.091 mW (release 1.0: 74.325 mW)
+cell area, wire         815,132 um2, 4,363,810 um
+IR drop                 0.118% (1.41 mV) on VDD, 0.110% (1.32 mV) on VSS
+antenna, drc, lvs       0 nets over the ratio; PASS; PASS
+the project's checks    nine of nine PASS: hold at typical, hold-cell area
+                        (0.87% of cell area with every hold-repair cell,
+                        limit 8%), skew, x-propagation, scan shift (8
+                        chains of 743 or 744 flops), hand-off read-back
+                        from the pins (within 2.7 ps at every corner),
+                        clock gates, power-up on the RTL at 32 and 24
+                        entries, power-up on the synthesized and final
+                        netlists
+======================  ====================================================
+
+Sign-off's own notes stand as in earlier releases: its drc left out the kit's
+extra rules (over 10,000 cells) and density, and equiv and rtl compare with
+scan_en at 0. The mutant on the corrected-error gate enable survives as
+before, and the clock-gate check catches it.
+
+This is not a clean run in one piece: the stages were made by four
+``make`` invocations in clones of a39907e, b62ff89, 449f66f and 57a2625, on one build
+folder, each redoing the stages whose inputs had changed. A clean run from an
+empty build folder was started from 142e4b0 at 10:55 UTC to compare its
+stages with these (section Clean run, below).

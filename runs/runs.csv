@@ -56,3 +56,5 @@ release_1_3_run4,0d7cee3,repair,32,,,2222.40 x 1481.76,-1.250,-7.668,0.000,,,,re
 release_1_3_run5,a538134,repair,32,,,2222.40 x 1481.76,-0.931,-6.657,0.000,,,,release_1_3.rst
 release_1_3_run6,a39907e,routed,32,,,2222.40 x 1481.76,-1.062,-24.306,-0.010,0,0,,release_1_3.rst
 release_1_3_run6_eco,b62ff89,eco,32,,,2222.40 x 1481.76,-0.800,-13.958,0.026,,,,release_1_3.rst
+release_1_3_run6_close_first,449f66f,final,32,,,2222.40 x 1481.76,-0.763,-8.893,0.030,,,,release_1_3.rst
+release_1_3_run6_final,57a2625,final,32,,,2222.40 x 1481.76,0.060,0.000,0.030,0,0,,release_1_3.rst

@@ -2,9 +2,9 @@
 
 khovsgol-sf is one slice of the inclusive snoop filter of a dual-bus server chipset hub. It looks up one request per core cycle, from either processor bus, in an 8-way, 512-set filter held in nine two-port SRAMs, and tracks every line in flight in a tracker of flip-flops. The block is built flat in IHP SG13G2 at 118 MHz, with about 31,000 cells besides the SRAMs, and is handed to chip integration as GDS, netlist, abstract LEF and Liberty timing models (the Integration chapter).
 
-<img src="runs/eco2_routed.png" alt="Release 1.2, routed" width="450">
+<img src="runs/routed.png" alt="Release 1.3, routed" width="450">
 
-## Release 1.3, in progress
+## Release 1.3
 
 Release 1.3 is a new full run of the flow from the RTL of release 1.1 with three faults mended. Releases 1.0, 1.1 and 1.2 carry all three:
 
@@ -14,15 +14,17 @@ Release 1.3 is a new full run of the flow from the RTL of release 1.1 with three
 
 The ID register reads version 0x03. Release 1.1's patches of the RTL, bench, model, vectors and tests are folded into the sources, so rtl/ holds release 1.3's RTL and `make signoff` builds and signs off release 1.3 alone. `make handoff` writes the models from the clock pins with the block's derates, as release 1.2's were. The record is runs/release_1_3.rst.
 
-Release 1.3 is not laid out or signed off yet. The victim compare's flag went through five full runs, each stopped at its first timing report on a path that the flag had made, before the flag was built from registered bits alone (runs/release_1_3.rst, section The victim compare's flag). The sixth run, of commit a39907e, met setup after the repair that follows the clock trees (+0.025 ns at the slow corner), and its extracted routed database was 1.062 ns short before the change stage, against 0.805 ns in release 1.0's pass of record; the flow's change and closing stages are what closed release 1.0 from there. Its change stage stopped on a global route that no longer reached a moved hold cell's net (RSZ-0074); the stage now estimates those nets from placement, as the closing change does, and its rerun ended with the extracted database 0.800 ns short (release 1.0's pass of record: 0.144 ns after its change stage). The first closing change was running at the time of this record. Nothing after the change stage has finished for release 1.3, so release 1.2 (below) is the last signed-off layout, and views/ still holds release 1.0's views, which the sign-off configuration's rebuilt check will compare with release 1.3's until `make views` replaces them.
+Release 1.3 is signed off: `make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` on the final database of the sixth full run (runs/release_1_3.rst) ended SIGNOFF PASS, 32 checks passed, frozen and levels not applicable, with the record check passing against runs/signoff.csv, and the project's nine checks passed on the same database (runs/signoff_release_1_3.txt). Sign-off's figures of that run: setup slack +0.060 ns and hold slack +0.030 ns, 75.09 mW, 815,132 um2 of cells, 4.36 m of wire, 11 timing exceptions. The views in views/ are release 1.3's (`make views`), and the picture above is runs/routed.png.
+
+The run was not one piece from an empty build folder: the sixth run went up to its change stage in one `make signoff` from a fresh clone of a39907e, and each later stage was run again on the same build folder in clones of later commits, which changed only the change stage (b62ff89) and the closing change (57a2625); every stage hangs on a content stamp of its inputs, so a stage whose inputs had not changed was not redone. runs/release_1_3.rst has the stages, their times and their slacks.
 
 Tests of the mends: tests/cases/tracker_limit_low_both_reserved.case and tests/cases/victim_refused_younger_read.case in the bench's cases run, and a four-state power-up bench with the resets released in the worst order (`make check-powerup` on the RTL, `make check-powerup-netlist` on the synthesized and final netlists). The two cases and the power-up bench on the RTL fail on release 1.1's RTL, and both power-up targets have a failing case on a copy whose hold follows the core reset alone. The Murphi pipeline model follows the new victim compare (Protocol models).
 
 Open in release 1.3:
 
-- the layout run from the change stage to its final database, the hand-off views (`make views`), the routed picture, and `make signoff SIGNOFF_FLAGS=--release` with SIGNOFF PASS and the project's checks passing, then with `--record`, since the new register-port exception moves the recorded max_delays_ns and exceptions figures
-- the Integration chapter's figures that come from release 1.0's pass of record: the "as met" column of Port budgets, the IR drop and the antenna result
+- a clean run of `make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` in one piece from a fresh clone in an empty build folder (about three hours), which the session that closed release 1.3 did not start
 - the victim compare still counts a younger read that is short of tracker room only because of entries other than the pending reads'; it holds the victim back until those entries retire, on completions and snoop dones that the hub owes (runs/release_1_3.rst)
+- the hand-off read-back leaves rst_cfg_n out, since its set_max_delay to the core_clk synchronizer ignores clock latency, and so does not read back its path to its own cfg_clk synchronizer either (Integration, section Hand-off)
 - sign-off's drc checks no density and leaves out the kit's extra rules at this size (its own note), and its equiv and rtl checks compare with scan_en at 0 only; scan shift is covered by the project's scan-shift check
 
 ## Earlier releases
@@ -79,7 +81,7 @@ The IHP SG13G2 PDK is read in place from `$PDK_ROOT/ihp-sg13g2`, and the flow pl
 | flow/ | one Yosys or OpenROAD script for each stage, and the floorplan check |
 | checks/ | the project's own checks, and in checks/faults/ the patches of their failing cases |
 | signoff/ | the sign-off configuration, locked limits and the pending list; the configurations of releases 1.1 and 1.2 |
-| views/ | the hand-off views of the last `make views` (release 1.0's until release 1.3's run is complete); views/release_1_1/ and views/release_1_2/ those handed over with releases 1.1 and 1.2 |
+| views/ | release 1.3's hand-off views from `make views`; views/release_1_1/ and views/release_1_2/ those handed over with releases 1.1 and 1.2 |
 | eco/, eco2/ | the engineering changes of releases 1.1 and 1.2, which run at commit fdae1eb |
 | doc/ | specification, interface, models, integration notes and design review |
 | runs/ | the table of runs, the records and the layout pictures |

@@ -302,3 +302,18 @@ This is not a clean run in one piece: the stages were made by four
 folder, each redoing the stages whose inputs had changed. A clean run from an
 empty build folder was started from 142e4b0 at 10:55 UTC to compare its
 stages with these (section Clean run, below).
+
+Clean run
+---------
+
+``make final THREADS=8`` in a fresh clone of 142e4b0 with build/ an empty
+folder (/var/cache/khovsgol-sf/clean13), started 10:55:47 UTC, reached the
+final database at 13:00 UTC. Compared byte for byte with the stages of the
+run above: synth.v, placed.def, stitched.def, the timing reports of
+placement, the clock trees, repair, global routing, the change stage and both
+closing changes, route_drc.rpt, final.v and final.def are equal. routed.spef
+and final.spef differ in their headers and net numbering, and final_timing.txt
+only in the count of listed hold cells (402 against 404, since the build
+above had run the closing change more than once). The GDS, the hand-off and
+sign-off were not run on this build, so a release run in one piece from an
+empty folder stays open.

@@ -22,7 +22,7 @@ Tests of the mends: tests/cases/tracker_limit_low_both_reserved.case and tests/c
 
 Open in release 1.3:
 
-- a clean run of `make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` in one piece from a fresh clone in an empty build folder (about three hours), which the session that closed release 1.3 did not start
+- a clean run of `make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` in one piece from a fresh clone in an empty build folder; `make final` from an empty folder at 142e4b0 gave the same final netlist and DEF as the signed-off build (runs/release_1_3.rst, section Clean run), but its GDS, hand-off and sign-off were not run
 - the victim compare still counts a younger read that is short of tracker room only because of entries other than the pending reads'; it holds the victim back until those entries retire, on completions and snoop dones that the hub owes (runs/release_1_3.rst)
 - the hand-off read-back leaves rst_cfg_n out, since its set_max_delay to the core_clk synchronizer ignores clock latency, and so does not read back its path to its own cfg_clk synchronizer either (Integration, section Hand-off)
 - sign-off's drc checks no density and leaves out the kit's extra rules at this size (its own note), and its equiv and rtl checks compare with scan_en at 0 only; scan shift is covered by the project's scan-shift check

@@ -352,7 +352,7 @@ module khovsgol_sf #(
   // tracker
   logic                       l4_admitted;
   logic                       l4_refused;
-  logic [3:1]                 short_of_room;
+  logic [3:1]                 younger_refused;
   logic                       l4_deferred;
   logic                       l4_cancelled;
   logic [ENTRY_BITS-1:0]      l4_entry;
@@ -396,7 +396,7 @@ module khovsgol_sf #(
     .snoop_free           (snoop_free),
     .l4_admitted          (l4_admitted),
     .l4_refused           (l4_refused),
-    .short_of_room        (short_of_room),
+    .younger_refused      (younger_refused),
     .l4_deferred          (l4_deferred),
     .l4_cancelled         (l4_cancelled),
     .l4_entry             (l4_entry),
@@ -591,7 +591,7 @@ module khovsgol_sf #(
     .plru_error           (plru_error),
     .l4_admitted          (l4_admitted),
     .l4_refused           (l4_refused),
-    .short_of_room        (short_of_room),
+    .younger_refused      (younger_refused),
     .l4_deferred          (l4_deferred),
     .l4_cancelled         (l4_cancelled),
     .l4_entry             (l4_entry),

@@ -35,7 +35,7 @@ module sf_decision
   // tracker
   input  logic                  l4_admitted,
   input  logic                  l4_refused,
-  input  logic [3:1]            short_of_room,
+  input  logic [3:1]            younger_refused,
   input  logic                  l4_deferred,
   input  logic                  l4_cancelled,
   input  logic [ENTRY_BITS-1:0] l4_entry,
@@ -446,11 +446,11 @@ module sf_decision
   assign victim_written = forward ? forwarded_view.victim : merged_view.victim;
   assign victim_write_line = {victim_written.tag, l4_write_set};
 
-  // a younger read refused in L1 for tracker room gives RETRY and changes no
-  // state, so its line does not hold the victim back
-  assign line_conflict = (issue_valid && !short_of_room[1] && issue_line == victim_line)
-                      || (l2_valid && !short_of_room[2] && l2_line == victim_line)
-                      || (l3_valid && !short_of_room[3] && l3_line == victim_line);
+  // a younger read refused at admission gives RETRY and changes no state, so
+  // its line does not hold the victim back
+  assign line_conflict = (issue_valid && !younger_refused[1] && issue_line == victim_line)
+                      || (l2_valid && !younger_refused[2] && l2_line == victim_line)
+                      || (l3_valid && !younger_refused[3] && l3_line == victim_line);
 
   assign l4_dropped_now = l4_dropped || bus_reset[l4_bus];
   assign read_retry = l4_cancelled || l4_dropped_now

@@ -224,19 +224,18 @@ module sf_regfile #(
     endcase
   end
 
+  // rdata is loaded by an access alone and a core reset leaves it as it is:
+  // an acknowledge that a core reset clears can still be passing the port's
+  // synchronizer, and the port then answers with rdata
   sf_clock_gate u_rdata_gate (
     .clk        (clk),
-    .enable     (rst | access),
+    .enable     (access),
     .test_enable(scan_en),
     .gclk       (rdata_gclk)
   );
 
   always_ff @(posedge rdata_gclk) begin
-    if (rst) begin
-      rdata <= '0;
-    end else begin
-      rdata <= read_value;
-    end
+    rdata <= read_value;
   end
 
 endmodule

@@ -24,7 +24,7 @@ module sf_tracker
   // lookup in L4
   output logic                  l4_admitted,
   output logic                  l4_refused,
-  output logic [3:1]            short_of_room,
+  output logic [3:1]            younger_refused,
   output logic                  l4_deferred,
   output logic                  l4_cancelled,
   output logic [ENTRY_BITS-1:0] l4_entry,
@@ -89,8 +89,6 @@ module sf_tracker
   logic [ENTRIES-1:0]    l2_wait;
   logic                  l3_admitted;
   logic                  l3_refused;
-  logic                  l2_short;
-  logic                  l3_short;
   logic                  l3_bus;
   logic                  l3_deferred;
   logic                  l3_cancelled;
@@ -185,14 +183,15 @@ module sf_tracker
 
   assign admit = issue_read && !conflict && tracker_room && snoop_room && defer_room;
 
-  // The victim compare in L4 reads this flag in the same cycle, too early for
-  // the count of entries in use. It takes the read entries of the pending
-  // reads, which are always in use, as the only entries in use, so a read
-  // that it marks is short of tracker room whatever else it finds.
-  logic [5:0] pending_in_use;
-
-  assign pending_in_use = 6'(pending_reads);
-  assign short_of_room = {l3_short, l2_short, issue_read && pending_in_use > limit - claim_capped};
+  // A read refused at admission gives RETRY and changes no state, so the
+  // victim compare in L4 leaves it out (younger_refused, by stage). For the
+  // read in L1 the flag takes the room terms alone, because the conflict
+  // compare comes too late for the victim compare. That leaves nothing out:
+  // a read refused for a conflict matches a valid entry of its own line, so
+  // when that line is the victim's, the tracker's victim compare (victim_hit)
+  // answers the older lookup RETRY in the same cycle.
+  assign younger_refused = {l3_refused, l2_refused,
+                            issue_read && !(tracker_room && snoop_room && defer_room)};
   assign refuse_for_room = issue_read && !conflict && !(tracker_room && snoop_room);
 
   always_ff @(posedge clk) begin
@@ -464,8 +463,6 @@ module sf_tracker
   always_ff @(posedge clk) begin
     l2_refused <= conflict || (issue_read && !admit);
     l3_refused <= l2_refused;
-    l2_short <= short_of_room[1];
-    l3_short <= l2_short;
     l4_refused <= l3_refused;
 
     l2_bus <= issue_bus;

@@ -408,7 +408,7 @@ hold the written value instead of its reset value.
 address  register              mode   function
 =======  ====================  =====  ===========================================
 0x00     ID                    RO     31:16 0x5346, 15:8 TRACKER_ENTRIES,
-                                      7:0 version 0x03
+                                      7:0 version 0x04
 0x04     WAY_ENABLE            RW     7:0 way enables, reset 0xFF
 0x08     TRACKER_LIMIT         RW     5:0 usable tracker entries, reset
                                       TRACKER_ENTRIES. Every value is read

@@ -36,7 +36,7 @@ module sf_regfile #(
   localparam logic [5:0] ADDR_ECC_UNCORRECTABLE = 6'h04;
   localparam logic [5:0] ADDR_STATUS            = 6'h05;
 
-  localparam logic [31:0] ID_VALUE = {16'h5346, 8'(TRACKER_ENTRIES), 8'h03};
+  localparam logic [31:0] ID_VALUE = {16'h5346, 8'(TRACKER_ENTRIES), 8'h04};
 
   logic        req_sync;
   logic        port_reset;

@@ -218,13 +218,14 @@ steps in order, on the filter state left by all older lookups.
    becomes INVALID when no bit is left (the tag is kept in the word). A miss
    changes nothing. The result is GO.
 4. Victim compare. A victim that matches a valid tracker entry (any kind, any
-   bus), or the line of any lookup younger than this one still in the pipeline
-   (stages L1 to L3, whatever its type or fate), is not evicted: the request
-   gives RETRY. A younger read is left out of this compare when in L1 it
-   failed the tracker test of Admission even with only the read entries of the
-   pending reads counted as in use. Such a read gives RETRY whatever else it
-   found and changes no state. Every other younger lookup counts, a read
-   refused for a conflict, for room or for any other reason included.
+   bus), or the line of a lookup younger than this one still in the pipeline
+   (stages L1 to L3), is not evicted: the request gives RETRY. A younger read
+   that Admission refuses, for a conflict or for room in the tracker, the snoop
+   queues or its defer-reply queue, is left out of this compare: it gives RETRY
+   and changes no state, and when it is repeated it finds the victim's entry.
+   Every other younger lookup counts, whatever its type or later fate: a
+   WRITEBACK, an EVICT, an ignored code, and an admitted read, even one that
+   is retried later.
 5. Victim eviction. The victim's line gets a victim entry in the tracker and an
    invalidate snoop (back-invalidation) to each bus whose presence bit it had.
    A victim with neither presence bit (only a planted word can be one) still
@@ -402,7 +403,10 @@ the reset, a read then returns the value after the reset, and the acknowledge
 follows as for any access. Because a core reset clears the acknowledge, an
 access made just before the reset whose acknowledge the port had not yet seen
 is made again after it, so a register written just before a core reset can
-hold the written value instead of its reset value.
+hold the written value instead of its reset value. A core reset leaves the
+read data of the last access as it is, so a read made just before a core reset
+returns the register's value before the reset or, when it is made again after
+the reset, its value after the reset.
 
 =======  ====================  =====  ===========================================
 address  register              mode   function
@@ -610,9 +614,8 @@ reads to one line 1 to 4 apart                  the younger sees the older's ent
                                                 its filter update by forwarding
 lookups to one set 1 to 4 apart                 each sees all older updates; errors counted once
 victim against a younger lookup of its line     the older request gives RETRY; no eviction,
-(1 to 3 behind) or a tracker entry              unless the younger is a read short of
-                                                tracker room in L1 by the pending reads
-                                                alone
+(1 to 3 behind) or a tracker entry              unless the younger is a read that
+                                                Admission refused
 completion in the cycle of a compare            the entry counts as matched and its wait bit is
                                                 cleared at the same edge
 completion between L1 and the defer push        the wait bit is cleared in the pipeline; the
@@ -634,6 +637,8 @@ bus reset in mid-traffic                        see Resets; first request after 
 core reset in mid-traffic                       see Resets; results, defer replies and
                                                 snoops already in the port registers stay
 register access during a core reset             made at the first core edge after the reset
+register read just before a core reset          the value before the reset, or the value
+                                                after it when made again after the reset
 register access during traffic                  a register write takes effect at one core
                                                 edge, which may be the edge at which a lookup
                                                 updates a counter or STATUS; the order against

@@ -228,10 +228,13 @@ weight:
   L1 at the victim's L4, three cycles behind, whose tracker compare runs at the
   same edge as the victim entry is written. Lookups one and two cycles behind
   have their read entry in the tracker by then. Scenario model_victim_same_edge
-  covers that distance. A read that L1 marks as short of tracker room with
-  only the read entries of the pending reads counted as in use, and which is
-  therefore always refused, is left out of the compare. Every other read
-  counts, whether admitted or refused.
+  covers that distance. A read that Admission refuses gives RETRY and changes
+  no state, so it is left out of the compare. For the read in L1 the model
+  takes, as the RTL does, the room tests alone (tracker, snoop queues,
+  defer-reply queue). A read refused for a conflict is left in, and leaving it
+  in changes nothing: it matches a valid entry of its own line, so the
+  compare against the tracker retries the older lookup anyway. Reads in L2
+  and L3 carry their refusal from L1. Every admitted read counts.
 - Three history entries are enough. The fourth holds a write that the SRAM
   read already returns. With two entries a lookup four behind another to the
   same set uses the undefined word (scenario model_set_four_apart).
@@ -277,15 +280,16 @@ pipeline, HISTORY_DEPTH 2                  read of the undefined SRAM word
 Last run
 --------
 
-The figures are from ``make model MODEL_THREADS=2`` with rumur 2025.02.02 on a
-machine shared with a layout run, so the times vary with its load. Most of each
-run is the liveness search that follows the exploration.
+The figures are from ``make model`` (four threads) with rumur 2025.02.02, run
+on the model files of the commit that brought this table, on a machine shared
+with a layout run, so the times vary with its load. Most of each run is
+the liveness search that follows the exploration.
 
 ==========  ============  ============  ========
 model       states        rules fired   time
 ==========  ============  ============  ========
-messages    3,876,447     27,649,258    171 s
-pipeline    935,818       4,066,257     162 s
+messages    3,876,447     27,649,258    127 s
+pipeline    950,143       4,144,209     151 s
 ==========  ============  ============  ========
 
 The message model was also run once with two ways, so that both lines stay in

@@ -57,7 +57,7 @@ type
     line: line_t;
     request: request_t;
     retry: boolean;
-    short_of_room: boolean;
+    refused: boolean;
     admitted: boolean;
     entry: entry_t;
     matched: boolean;
@@ -327,13 +327,18 @@ begin
   return wait_consistent(stage.wait, stage.line, stage.bus);
 end;
 
--- flag of the read in L1 for the victim compare: its tracker test with only
--- the read entries of the pending reads in use, which they always are, so a
--- marked read is always refused
+-- flag of the read in L1 for the victim compare: its room tests alone
+-- (tracker, snoop queues, defer queue), as the RTL takes them. A read that
+-- is refused for a conflict is left in: its line matches a valid entry, so
+-- the victim compare against the tracker retries the older lookup anyway.
 function l1_short_of_room(): boolean;
 var
+  b: bus_t;
+  o: bus_t;
   pending_all: 0..3;
-  claim: 0..7;
+  pending_own: 0..3;
+  tracker_need: 0..7;
+  snoop_need: 0..5;
 begin
   if !l1.valid then
     return false;
@@ -341,15 +346,19 @@ begin
   if l1.request != READ then
     return false;
   end;
+  b := l1.bus;
+  o := other(b);
   pending_all := pending(l2) + pending(l3) + pending(l4);
-  claim := 2 + pending_all;
-  if reservation[other(l1.bus)] then
-    claim := claim + 2;
+  pending_own := pending_of(l2, b) + pending_of(l3, b) + pending_of(l4, b);
+  tracker_need := 2 + pending_all;
+  snoop_need := 1 + pending_all;
+  if reservation[o] then
+    tracker_need := tracker_need + 2;
+    snoop_need := snoop_need + 1;
   end;
-  if claim > ENTRY_COUNT then
-    claim := ENTRY_COUNT;
-  end;
-  return pending_all > ENTRY_COUNT - claim;
+  return free_entries(tracker) < tracker_need
+         | (exists n: bus_t do SNOOP_SLOTS - snoop_count[n] < snoop_need end)
+         | DEFER_SLOTS - defer_queue[b].count < 1 + pending_own;
 end;
 
 -- conflict and room of the read in L1
@@ -523,16 +532,16 @@ begin
               end;
             end;
           end;
-          -- a marked read is refused and changes no state, so it is left out
+          -- a read refused at admission changes no state, so it is left out
           if VICTIM_AGAINST_PIPELINE then
             if l1.valid & !short_of_room then
               if l1.line = victim_line then retry := true; end;
             end;
             if l2.valid then
-              if !l2.short_of_room & l2.line = victim_line then retry := true; end;
+              if !l2.refused & l2.line = victim_line then retry := true; end;
             end;
             if l3.valid then
-              if !l3.short_of_room & l3.line = victim_line then retry := true; end;
+              if !l3.refused & l3.line = victim_line then retry := true; end;
             end;
           end;
         end;
@@ -636,7 +645,7 @@ begin
   new_l4 := l3;
   new_l3 := l2;
   new_l2 := l1;
-  undefine new_l4.short_of_room;
+  undefine new_l4.refused;
   if RETRY_FREES_ENTRY then
     if waits_on(new_l4, freed) then
       freed[new_l4.entry] := true;
@@ -660,7 +669,7 @@ begin
     b := new_l2.bus;
     o := other(b);
     new_l2.retry := false;
-    new_l2.short_of_room := short_of_room;
+    new_l2.refused := refusal != NOT_REFUSED;
     new_l2.admitted := false;
     for x: entry_t do
       new_l2.wait[x] := false;
@@ -943,8 +952,8 @@ invariant "wait bits point at live entries"
 
 -- victim compare flag
 
-invariant "marked read refused"
-  l2.valid -> (l2.short_of_room -> l2.retry);
+invariant "refused read retried"
+  l2.valid -> (l2.refused -> l2.retry);
 
 -- progress
 

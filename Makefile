@@ -55,6 +55,8 @@ INPUTS_closedspef := flow/extract_eco.tcl $(COMMON)
 INPUTS_closed2 := flow/eco_close.tcl flow/views.tcl $(COMMON)
 STAMP_routed := $(FINAL_FROM)
 STAMP_final := $(FINAL_DB)
+# the name of the pass that the views carry in their first lines
+STAMP_handoff = $(HANDOFF_PASS)
 INPUTS_final := flow/final.tcl flow/clock_report.tcl flow/views.tcl $(COMMON)
 INPUTS_gds := flow/stream_gds.py
 INPUTS_handoff = $(HANDOFF_PINS_INPUTS) $(COMMON)
@@ -162,7 +164,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/gds.inputs.sha
 # clock pins as the chip drives them, the SPEF and the SDC of both modes, and
 # the port timing data sheet from the timing models (mk/handoff_pins.mk)
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_PASS ?= release 1.3 full run
+HANDOFF_PASS ?= release 1.4 full run
 export HANDOFF_PASS
 $(FLOW_DIR)/handoff/manifest.sha256: $(FLOW_DIR)/final.gds $(FLOW_DIR)/handoff.inputs.sha
 	$(MAKE) handoff-pins FLOW_DIR=$(FLOW_DIR)

@@ -171,7 +171,8 @@ flags of every word that the merge or the forwarding replaces are masked, so
 that an error is counted only by the lookup that writes its correction.
 
 A victim that matches a tracker entry or the line of a younger lookup in L1 to
-L3 is not evicted, and its request is answered RETRY. The retry frees the read
+L3 is not evicted, and its request is answered RETRY; a younger read that
+admission refuses does not count. The retry frees the read
 entry allocated in L1 and retries every younger lookup that waits on it
 (Interface, section Decision).
 

@@ -352,7 +352,8 @@ module khovsgol_sf #(
   // tracker
   logic                       l4_admitted;
   logic                       l4_refused;
-  logic [3:1]                 younger_refused;
+  logic [3:2]                 younger_refused;
+  logic                       l1_victim_met;
   logic                       l4_deferred;
   logic                       l4_cancelled;
   logic [ENTRY_BITS-1:0]      l4_entry;
@@ -397,6 +398,7 @@ module khovsgol_sf #(
     .l4_admitted          (l4_admitted),
     .l4_refused           (l4_refused),
     .younger_refused      (younger_refused),
+    .l1_victim_met        (l1_victim_met),
     .l4_deferred          (l4_deferred),
     .l4_cancelled         (l4_cancelled),
     .l4_entry             (l4_entry),
@@ -592,6 +594,7 @@ module khovsgol_sf #(
     .l4_admitted          (l4_admitted),
     .l4_refused           (l4_refused),
     .younger_refused      (younger_refused),
+    .l1_victim_met        (l1_victim_met),
     .l4_deferred          (l4_deferred),
     .l4_cancelled         (l4_cancelled),
     .l4_entry             (l4_entry),

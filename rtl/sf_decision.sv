@@ -35,7 +35,8 @@ module sf_decision
   // tracker
   input  logic                  l4_admitted,
   input  logic                  l4_refused,
-  input  logic [3:1]            younger_refused,
+  input  logic [3:2]            younger_refused,
+  output logic                  l1_victim_met,
   input  logic                  l4_deferred,
   input  logic                  l4_cancelled,
   input  logic [ENTRY_BITS-1:0] l4_entry,
@@ -446,9 +447,17 @@ module sf_decision
   assign victim_written = forward ? forwarded_view.victim : merged_view.victim;
   assign victim_write_line = {victim_written.tag, l4_write_set};
 
-  // a younger read refused at admission gives RETRY and changes no state, so
-  // its line does not hold the victim back
-  assign line_conflict = (issue_valid && !younger_refused[1] && issue_line == victim_line)
+  // Younger lookups of the victim's line hold the victim back, but for two
+  // kinds of read. A read in L2 or L3 that was refused at admission gives
+  // RETRY and changes no state. A read in L1 goes on to be admitted or
+  // refused in this same cycle; when the victim is evicted, the tracker
+  // retries it in its own L4 (l1_victim_met), so that a read of the victim's
+  // line that goes ahead always finds the victim entry.
+  logic issue_is_read;
+
+  assign issue_is_read = issue_type == TYPE_READ || issue_type == TYPE_READ_OWN;
+  assign l1_victim_met = issue_valid && issue_line == victim_line;
+  assign line_conflict = (l1_victim_met && !issue_is_read)
                       || (l2_valid && !younger_refused[2] && l2_line == victim_line)
                       || (l3_valid && !younger_refused[3] && l3_line == victim_line);
 

@@ -24,7 +24,8 @@ module sf_tracker
   // lookup in L4
   output logic                  l4_admitted,
   output logic                  l4_refused,
-  output logic [3:1]            younger_refused,
+  output logic [3:2]            younger_refused,
+  input  logic                  l1_victim_met,
   output logic                  l4_deferred,
   output logic                  l4_cancelled,
   output logic [ENTRY_BITS-1:0] l4_entry,
@@ -88,6 +89,8 @@ module sf_tracker
   logic [ENTRY_BITS-1:0] l2_entry;
   logic [ENTRIES-1:0]    l2_wait;
   logic                  l3_admitted;
+  logic                  l2_victim_met;
+  logic                  l2_after_eviction;
   logic                  l3_refused;
   logic                  l3_bus;
   logic                  l3_deferred;
@@ -184,14 +187,9 @@ module sf_tracker
   assign admit = issue_read && !conflict && tracker_room && snoop_room && defer_room;
 
   // A read refused at admission gives RETRY and changes no state, so the
-  // victim compare in L4 leaves it out (younger_refused, by stage). For the
-  // read in L1 the flag takes the room terms alone, because the conflict
-  // compare comes too late for the victim compare. That leaves nothing out:
-  // a read refused for a conflict matches a valid entry of its own line, so
-  // when that line is the victim's, the tracker's victim compare (victim_hit)
-  // answers the older lookup RETRY in the same cycle.
-  assign younger_refused = {l3_refused, l2_refused,
-                            issue_read && !(tracker_room && snoop_room && defer_room)};
+  // victim compare in L4 leaves the refused reads in L2 and L3 out.
+  assign younger_refused = {l3_refused, l2_refused};
+
   assign refuse_for_room = issue_read && !conflict && !(tracker_room && snoop_room);
 
   always_ff @(posedge clk) begin
@@ -469,12 +467,18 @@ module sf_tracker
     l2_entry <= lowest_free;
     l2_deferred <= issue_read && !conflict && |issue_waitable;
     l2_cancelled <= issue_cancelled;
+    // A read in L1 whose line the lookup in L4 evicts at this edge did not
+    // see the victim entry in its compare, so it is retried in its own L4
+    // (the victim compare leaves reads in L1 out). Both halves are registered
+    // apart, so that the eviction reaches a flop from the retry alone.
+    l2_victim_met <= issue_read && l1_victim_met;
+    l2_after_eviction <= victim_allocate;
     l2_wait <= issue_wait & ~retire;
 
     l3_bus <= l2_bus;
     l3_entry <= l2_entry;
     l3_deferred <= l2_deferred;
-    l3_cancelled <= l2_cancelled || (l2_waits_on_l4 && l4_release);
+    l3_cancelled <= l2_cancelled || (l2_waits_on_l4 && l4_release) || (l2_victim_met && l2_after_eviction);
     l3_wait <= l2_wait & ~retire;
 
     l4_bus <= l3_bus;

@@ -327,40 +327,6 @@ begin
   return wait_consistent(stage.wait, stage.line, stage.bus);
 end;
 
--- flag of the read in L1 for the victim compare: its room tests alone
--- (tracker, snoop queues, defer queue), as the RTL takes them. A read that
--- is refused for a conflict is left in: its line matches a valid entry, so
--- the victim compare against the tracker retries the older lookup anyway.
-function l1_short_of_room(): boolean;
-var
-  b: bus_t;
-  o: bus_t;
-  pending_all: 0..3;
-  pending_own: 0..3;
-  tracker_need: 0..7;
-  snoop_need: 0..5;
-begin
-  if !l1.valid then
-    return false;
-  end;
-  if l1.request != READ then
-    return false;
-  end;
-  b := l1.bus;
-  o := other(b);
-  pending_all := pending(l2) + pending(l3) + pending(l4);
-  pending_own := pending_of(l2, b) + pending_of(l3, b) + pending_of(l4, b);
-  tracker_need := 2 + pending_all;
-  snoop_need := 1 + pending_all;
-  if reservation[o] then
-    tracker_need := tracker_need + 2;
-    snoop_need := snoop_need + 1;
-  end;
-  return free_entries(tracker) < tracker_need
-         | (exists n: bus_t do SNOOP_SLOTS - snoop_count[n] < snoop_need end)
-         | DEFER_SLOTS - defer_queue[b].count < 1 + pending_own;
-end;
-
 -- conflict and room of the read in L1
 function l1_refusal(): refusal_t;
 var
@@ -431,7 +397,7 @@ procedure clock(retiring: entry_set_t);
 var
   registered: tracker_t;
   refusal: refusal_t;
-  short_of_room: boolean;
+  evicting: boolean;
   freed: entry_set_t;
   taken: entry_set_t;
   view: set_word_t;
@@ -455,7 +421,7 @@ begin
   -- L1 sees the tracker and queue counts held at the start of the cycle
   registered := tracker;
   refusal := l1_refusal();
-  short_of_room := l1_short_of_room();
+  evicting := false;
   for x: entry_t do
     freed[x] := false;
     taken[x] := false;
@@ -532,9 +498,11 @@ begin
               end;
             end;
           end;
-          -- a read refused at admission changes no state, so it is left out
+          -- a read refused at admission in L2 or L3 changes no state, so it is
+          -- left out; a read in L1 is retried instead when the victim is
+          -- evicted (L1 below)
           if VICTIM_AGAINST_PIPELINE then
-            if l1.valid & !short_of_room then
+            if l1.valid & l1.request != READ then
               if l1.line = victim_line then retry := true; end;
             end;
             if l2.valid then
@@ -576,6 +544,7 @@ begin
               error "tracker overflow";
             end;
             taken[victim] := true;
+            evicting := true;
             undefine tracker[victim];
             tracker[victim].valid := true;
             tracker[victim].kind := VICTIM_ENTRY;
@@ -690,6 +659,11 @@ begin
         mark_retry(new_l2);
         reservation[b] := true;
       elsif RETRY_FREES_ENTRY & exists x: entry_t do new_l2.wait[x] & freed[x] end then
+        mark_retry(new_l2);
+        reservation[b] := false;
+      elsif VICTIM_AGAINST_PIPELINE & evicting & new_l2.line = victim_line then
+        -- the RTL admits this read and retries it in its own L4, freeing the
+        -- entry there; the model retries it at once, as it does a cascade
         mark_retry(new_l2);
         reservation[b] := false;
       else

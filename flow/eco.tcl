@@ -38,6 +38,14 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+# The routed database's guides can miss pins that the routing stage's last
+# steps moved or added, and the incremental start then cannot restore those
+# nets (GRT-0304). In release 1.4's run seven nets were so; the change touched
+# one of them, and the incremental routing stopped with GRT-0228 (a usage
+# count run below zero). A global route of the whole design first writes
+# guides that reach every pin; the detailed wires stay, and only the nets
+# that the change touches are routed again.
+global_route -allow_congestion
 global_route -start_incremental
 read_constraints_after_parasitics $flow/routed.spef
 set_repair_slew

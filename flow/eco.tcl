@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/views.tcl
+source flow/incremental_route.tcl
 set ::clock_tree_built 1
 # the scenes first, their constraints once the parasitics are read
 load_unconstrained routed
@@ -38,14 +39,6 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-# The routed database's guides can miss pins that the routing stage's last
-# steps moved or added, and the incremental start then cannot restore those
-# nets (GRT-0304). In release 1.4's run seven nets were so; the change touched
-# one of them, and the incremental routing stopped with GRT-0228 (a usage
-# count run below zero). A global route of the whole design first writes
-# guides that reach every pin; the detailed wires stay, and only the nets
-# that the change touches are routed again.
-global_route -allow_congestion
 global_route -start_incremental
 read_constraints_after_parasitics $flow/routed.spef
 set_repair_slew
@@ -206,7 +199,7 @@ utl::info FLW 70 "[dict size $changed] nets rerouted"
 # The routed wires of the other nets fill the routing cells around the spine,
 # and the incremental routing ends with some overflow there (GRT-0116 without
 # this option); the detailed router resolves it.
-global_route -end_incremental -allow_congestion
+end_incremental_route
 
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
@@ -293,7 +286,7 @@ if {[check_antennas -report_file $flow/eco_antenna_left.rpt]} {
         }
     }
     utl::info FLW 72 "$count pins over the antenna ratio get a buffer"
-    global_route -end_incremental -allow_congestion
+    end_incremental_route
     utl::info FLW 71 "[clear_guide_congestion] nets with congested guides after the antenna buffers"
     filler_placement $fill_cells
     global_connect

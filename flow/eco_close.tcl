@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/views.tcl
+source flow/incremental_route.tcl
 set ::clock_tree_built 1
 
 # The closing change, on the engineering-change stage's routed database and
@@ -413,7 +414,7 @@ dict for {name net} $changed {
     }
 }
 utl::info FLW 95 "$resized cells resized, moved or with swapped pins, $added added, [dict size $changed] nets rerouted"
-global_route -end_incremental -allow_congestion
+end_incremental_route
 
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells

@@ -100,7 +100,11 @@ for {set round 0} {$round < 3} {incr round} {
 set left [dict size [sram_pin_violations]]
 utl::info FLW 77 "$count SRAM pins buffered, $left still over their limits"
 
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 1000
+# No buffer is removed here, as in the closing change: removing one merges two
+# nets, and in release 1.4's run the incremental global routing, restored
+# from the routed database's guides, did not hold one of them and stopped
+# (GRT-0013).
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 1000 -skip_buffer_removal
 repair_hold -hold_margin 0.03 -max_buffer_percent 8
 report_eco "repaired, hold cells where hold repair put them"
 

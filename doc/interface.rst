@@ -219,13 +219,17 @@ steps in order, on the filter state left by all older lookups.
    changes nothing. The result is GO.
 4. Victim compare. A victim that matches a valid tracker entry (any kind, any
    bus), or the line of a lookup younger than this one still in the pipeline
-   (stages L1 to L3), is not evicted: the request gives RETRY. A younger read
-   that Admission refuses, for a conflict or for room in the tracker, the snoop
-   queues or its defer-reply queue, is left out of this compare: it gives RETRY
-   and changes no state, and when it is repeated it finds the victim's entry.
-   Every other younger lookup counts, whatever its type or later fate: a
-   WRITEBACK, an EVICT, an ignored code, and an admitted read, even one that
-   is retried later.
+   (stages L1 to L3), is not evicted: the request gives RETRY. Two kinds of
+   younger read are left out of this compare. A read in L2 or L3 that
+   Admission refused (for a conflict or for room in the tracker, the snoop
+   queues or its defer-reply queue) gives RETRY and changes no state. A read
+   in L1, three lookups behind, is admitted or refused in the same cycle; when
+   the victim is evicted, that read, if Admission took it, gives RETRY in its
+   own L4 and its entry is freed, as for a retry in L4. Either read finds the
+   victim's entry when it is repeated. Every other younger lookup counts,
+   whatever its type or later fate: a WRITEBACK, an EVICT or an ignored code
+   in L1 to L3, and an admitted read in L2 or L3, even one that is retried
+   later.
 5. Victim eviction. The victim's line gets a victim entry in the tracker and an
    invalidate snoop (back-invalidation) to each bus whose presence bit it had.
    A victim with neither presence bit (only a planted word can be one) still
@@ -615,7 +619,9 @@ reads to one line 1 to 4 apart                  the younger sees the older's ent
 lookups to one set 1 to 4 apart                 each sees all older updates; errors counted once
 victim against a younger lookup of its line     the older request gives RETRY; no eviction,
 (1 to 3 behind) or a tracker entry              unless the younger is a read that
-                                                Admission refused
+                                                Admission refused, or a read 3 behind
+victim against a read 3 behind (in L1)          the victim is evicted; the read, if
+                                                admitted, gives RETRY in its own L4
 completion in the cycle of a compare            the entry counts as matched and its wait bit is
                                                 cleared at the same edge
 completion between L1 and the defer push        the wait bit is cleared in the pipeline; the

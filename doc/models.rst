@@ -228,13 +228,11 @@ weight:
   L1 at the victim's L4, three cycles behind, whose tracker compare runs at the
   same edge as the victim entry is written. Lookups one and two cycles behind
   have their read entry in the tracker by then. Scenario model_victim_same_edge
-  covers that distance. A read that Admission refuses gives RETRY and changes
-  no state, so it is left out of the compare. For the read in L1 the model
-  takes, as the RTL does, the room tests alone (tracker, snoop queues,
-  defer-reply queue). A read refused for a conflict is left in, and leaving it
-  in changes nothing: it matches a valid entry of its own line, so the
-  compare against the tracker retries the older lookup anyway. Reads in L2
-  and L3 carry their refusal from L1. Every admitted read counts.
+  covers that distance. A read in L1 is left out of the compare; when the
+  victim is evicted at that edge, the read, if admitted, is retried (in the
+  RTL in its own L4, in the model at once, as the model does a cascade), so
+  it never goes ahead without the victim entry. A read in L2 or L3 that
+  Admission refused is left out as well; every other lookup counts.
 - Three history entries are enough. The fourth holds a write that the SRAM
   read already returns. With two entries a lookup four behind another to the
   same set uses the undefined word (scenario model_set_four_apart).

@@ -172,7 +172,8 @@ that an error is counted only by the lookup that writes its correction.
 
 A victim that matches a tracker entry or the line of a younger lookup in L1 to
 L3 is not evicted, and its request is answered RETRY; a younger read that
-admission refuses does not count. The retry frees the read
+admission refused does not count, and a read in L1 is retried instead when
+the victim is evicted. The retry frees the read
 entry allocated in L1 and retries every younger lookup that waits on it
 (Interface, section Decision).
 

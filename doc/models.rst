@@ -278,16 +278,16 @@ pipeline, HISTORY_DEPTH 2                  read of the undefined SRAM word
 Last run
 --------
 
-The figures are from ``make model`` (four threads) with rumur 2025.02.02, run
+The figures are from ``make model MODEL_THREADS=2`` with rumur 2025.02.02, run
 on the model files of the commit that brought this table, on a machine shared
-with a layout run, so the times vary with its load. Most of each run is
+with two layout runs, so the times vary with their load. Most of each run is
 the liveness search that follows the exploration.
 
 ==========  ============  ============  ========
 model       states        rules fired   time
 ==========  ============  ============  ========
-messages    3,876,447     27,649,258    127 s
-pipeline    950,143       4,144,209     151 s
+messages    3,876,447     27,649,258    175 s
+pipeline    960,239       4,190,820     171 s
 ==========  ============  ============  ========
 
 The message model was also run once with two ways, so that both lines stay in

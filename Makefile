@@ -12,9 +12,12 @@ FINAL_FROM := $(if $(filter 1,$(ECO)),eco,routed)
 # CLOSE=2, the default with ECO=1, runs the closing change (flow/eco_close.tcl)
 # on the engineering-change stage's extracted database and then again on its
 # own extracted database; CLOSE=1 runs it once, CLOSE=0 not at all. FINAL_DB
-# names the database that the final views are taken from
+# names the database that the final views are taken from. DRIVERS=1, the
+# default with CLOSE=2, runs the last change (flow/eco_drivers.tcl), which
+# buffers weak drivers of long wires on the second closing change's database
 CLOSE ?= 2
-FINAL_DB := $(if $(filter 1,$(ECO)),$(if $(filter 2,$(CLOSE)),closed2,$(if $(filter 1,$(CLOSE)),closed,eco)),routed)
+DRIVERS ?= 1
+FINAL_DB := $(if $(filter 1,$(ECO)),$(if $(filter 2,$(CLOSE)),$(if $(filter 1,$(DRIVERS)),drivers,closed2),$(if $(filter 1,$(CLOSE)),closed,eco)),routed)
 export DESIGN TRACKER_ENTRIES THREADS FLOW_DIR RTL_FILES PLATFORM_DIR SRAM_DIR FINAL_FROM FINAL_DB
 
 OPENROAD := openroad -no_init -no_splash -exit
@@ -53,6 +56,7 @@ INPUTS_ecospef := flow/extract_eco.tcl $(COMMON)
 INPUTS_closed := flow/eco_close.tcl flow/incremental_route.tcl flow/views.tcl $(COMMON)
 INPUTS_closedspef := flow/extract_eco.tcl $(COMMON)
 INPUTS_closed2 := flow/eco_close.tcl flow/incremental_route.tcl flow/views.tcl $(COMMON)
+INPUTS_drivers := flow/eco_drivers.tcl flow/incremental_route.tcl flow/views.tcl $(COMMON)
 STAMP_routed := $(FINAL_FROM)
 STAMP_final := $(FINAL_DB)
 # the name of the pass that the views carry in their first lines
@@ -62,7 +66,7 @@ INPUTS_gds := flow/stream_gds.py
 INPUTS_handoff = $(HANDOFF_PINS_INPUTS) $(COMMON)
 
 .PHONY: all synth floorplan scan pdn place_global place_detail place stitch cts repair global_route detail_route eco close \
-	close2 final gds handoff views image routed_image check-floorplan check-floorplan-fails signoff clean-flow FORCE
+	close2 drivers final gds handoff views image routed_image check-floorplan check-floorplan-fails signoff clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -86,6 +90,7 @@ detail_route: $(FLOW_DIR)/routed.odb
 eco: $(FLOW_DIR)/eco.odb
 close: $(FLOW_DIR)/closed.odb
 close2: $(FLOW_DIR)/closed2.odb
+drivers: $(FLOW_DIR)/drivers.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 handoff: $(FLOW_DIR)/handoff/manifest.sha256
@@ -148,6 +153,9 @@ $(FLOW_DIR)/closed.spef: $(FLOW_DIR)/closed.odb $(FLOW_DIR)/closedspef.inputs.sh
 $(FLOW_DIR)/closed2.odb: $(FLOW_DIR)/closed.odb $(FLOW_DIR)/closed.spef $(FLOW_DIR)/closed2.inputs.sha
 	CLOSE_FROM=closed CLOSE_TO=closed2 $(call openroad_as,eco_close,eco_close2)
 	grep -A4 -E '^(extracted|hold repaired)' $(FLOW_DIR)/closed2_timing.txt
+
+$(FLOW_DIR)/drivers.odb: $(FLOW_DIR)/closed2.odb $(FLOW_DIR)/drivers.inputs.sha
+	$(call openroad,eco_drivers)
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/$(FINAL_DB).odb $(FLOW_DIR)/final.inputs.sha
 	$(call openroad,final)

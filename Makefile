@@ -56,6 +56,7 @@ INPUTS_ecospef := flow/extract_eco.tcl $(COMMON)
 INPUTS_closed := flow/eco_close.tcl flow/incremental_route.tcl flow/views.tcl $(COMMON)
 INPUTS_closedspef := flow/extract_eco.tcl $(COMMON)
 INPUTS_closed2 := flow/eco_close.tcl flow/incremental_route.tcl flow/views.tcl $(COMMON)
+INPUTS_closed2spef := flow/extract_eco.tcl $(COMMON)
 INPUTS_drivers := flow/eco_drivers.tcl flow/incremental_route.tcl flow/views.tcl $(COMMON)
 STAMP_routed := $(FINAL_FROM)
 STAMP_final := $(FINAL_DB)
@@ -154,7 +155,10 @@ $(FLOW_DIR)/closed2.odb: $(FLOW_DIR)/closed.odb $(FLOW_DIR)/closed.spef $(FLOW_D
 	CLOSE_FROM=closed CLOSE_TO=closed2 $(call openroad_as,eco_close,eco_close2)
 	grep -A4 -E '^(extracted|hold repaired)' $(FLOW_DIR)/closed2_timing.txt
 
-$(FLOW_DIR)/drivers.odb: $(FLOW_DIR)/closed2.odb $(FLOW_DIR)/drivers.inputs.sha
+$(FLOW_DIR)/closed2.spef: $(FLOW_DIR)/closed2.odb $(FLOW_DIR)/closed2spef.inputs.sha
+	EXTRACT_FROM=closed2 $(call openroad_as,extract_eco,extract_closed2)
+
+$(FLOW_DIR)/drivers.odb: $(FLOW_DIR)/closed2.odb $(FLOW_DIR)/closed2.spef $(FLOW_DIR)/drivers.inputs.sha
 	$(call openroad,eco_drivers)
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/$(FINAL_DB).odb $(FLOW_DIR)/final.inputs.sha

@@ -12,17 +12,16 @@ set ::clock_tree_built 1
 # database was 0.201 ns short at merged_victim_tag[4], through an
 # sg13g2_xnor2_1 of the way-5 check that drove 0.143 pF with a slew of 1.84 ns
 # (1.48 ns, and 0.73 ns in the next gate).
-# The database is extracted and timed as sign-off times it, the drivers are
-# taken from the worst path of each endpoint within DRIVE_SLACK of zero, and
-# only the two nets of each buffer are routed again.
+# The database is timed as sign-off times it, on its extraction made in a
+# session of its own (extraction rewrites the wires it reads, and the
+# detailed router then stops on them, DRT-1010), the drivers are taken from
+# the worst path of each endpoint within drive_slack of zero, and only the
+# two nets of each buffer are routed again.
 set drive_slack 0.05
 set drive_cap 0.08
 load_unconstrained closed2
 set block [ord::get_db_block]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $flow/drivers_from.spef
-read_constraints_after_parasitics $flow/drivers_from.spef
+read_constraints_after_parasitics $flow/closed2.spef
 
 report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $drive_slack \
     -sort_by_slack -fields {cap slew fanout} -digits 3 > $flow/drivers_paths.rpt

@@ -173,14 +173,15 @@ module clock_gates_monitor #(
     .excused     (1'b0)
   );
 
-  // read data is loaded by a read, and a write loads nothing that the host sees
+  // read data is loaded by a read alone: a write loads nothing that the host
+  // sees, and a core reset leaves it as it is (Interface, Register port)
   clock_gate_account #(.NAME("u_regfile.u_rdata_gate"), .WIDTH(32)) u_rdata (
     .clk         (core_clk),
     .enable      (u_regfile.u_rdata_gate.enable),
     .test_enable (u_regfile.u_rdata_gate.test_enable),
     .gclk        (u_regfile.u_rdata_gate.gclk),
     .value       (u_regfile.rdata),
-    .acted       (core_reset_last || read),
+    .acted       (read),
     .excused     (1'b0)
   );
 

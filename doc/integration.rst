@@ -93,9 +93,9 @@ budgets below are those of the functional mode, and every minimum delay is
 0 ns.
 
 The column "as met" gives the worst bit of each group at the slow corner, taken
-from the data sheet of release 1.3's run (views/khovsgol_sf_datasheet.txt, the
-sixth run of release 1.3 with the closing change run twice, setup and hold with
-the block's derates) and counted from the pin of the port's own clock. An input that also reaches registers of another clock (the
+from the data sheet of release 1.4's run (views/khovsgol_sf_datasheet.txt, the
+final database of release 1.4's last change stage, setup and hold with the
+block's derates) and counted from the pin of the port's own clock. An input that also reaches registers of another clock (the
 ready inputs of the defer and snoop channels, and rst_cfg_n, which a core_clk
 synchronizer takes for the register port's hold, reach core_clk registers too)
 has a second row in the data sheet.
@@ -116,13 +116,13 @@ fast corners.
        fsb0_req_did, fsb0_dfr_ready, fsb0_snp_ready, fsb0_snp_done
      - in
      - valid 3.8 ns after the edge
-     - setup 2.651 ns
+     - setup 2.751 ns
    * - fsb0_req_ready, fsb0_rsp_valid, fsb0_rsp_did, fsb0_rsp_agent,
        fsb0_rsp_result, fsb0_dfr_valid, fsb0_dfr_did, fsb0_dfr_agent,
        fsb0_snp_valid, fsb0_snp_addr, fsb0_snp_kind
      - out
      - required 3.4 ns before the next edge
-     - 1.540 ns after the edge
+     - 1.867 ns after the edge
 
 .. list-table:: Bus 1, fsb1_clk
    :header-rows: 1
@@ -136,13 +136,13 @@ fast corners.
        fsb1_req_did, fsb1_dfr_ready, fsb1_snp_ready, fsb1_snp_done
      - in
      - valid 3.8 ns after the edge
-     - setup 3.009 ns
+     - setup 3.314 ns
    * - fsb1_req_ready, fsb1_rsp_valid, fsb1_rsp_did, fsb1_rsp_agent,
        fsb1_rsp_result, fsb1_dfr_valid, fsb1_dfr_did, fsb1_dfr_agent,
        fsb1_snp_valid, fsb1_snp_addr, fsb1_snp_kind
      - out
      - required 3.4 ns before the next edge
-     - 1.650 ns after the edge
+     - 1.960 ns after the edge
 
 .. list-table:: Memory completion, core_clk
    :header-rows: 1
@@ -155,7 +155,7 @@ fast corners.
    * - mem_cpl_valid, mem_cpl_bus, mem_cpl_addr
      - in
      - valid 4.2 ns after the edge
-     - setup -0.265 ns
+     - setup -0.424 ns
 
 .. list-table:: Register port, cfg_clk
    :header-rows: 1
@@ -168,11 +168,11 @@ fast corners.
    * - reg_req, reg_we, reg_addr, reg_wdata
      - in
      - valid 20 ns after the edge
-     - setup 0.413 ns
+     - setup 0.686 ns
    * - reg_ack, reg_rdata
      - out
      - required 20 ns before the next edge
-     - 2.869 ns after the edge
+     - 2.836 ns after the edge
 
 .. list-table:: BIST, core_clk
    :header-rows: 1
@@ -185,11 +185,11 @@ fast corners.
    * - bist_en, bist_sel, bist_we, bist_re, bist_addr, bist_wdata
      - in
      - valid 4.2 ns after the edge
-     - setup 0.193 ns
+     - setup -0.077 ns
    * - bist_rdata
      - out
      - required 4.2 ns before the next edge
-     - 2.491 ns after the edge
+     - 2.688 ns after the edge
 
 .. list-table:: Scan, core_clk or the test clock
    :header-rows: 1
@@ -202,11 +202,11 @@ fast corners.
    * - scan_in
      - in
      - valid 4.2 ns after the edge, 10 ns in shift
-     - setup 0.437 ns
+     - setup 0.569 ns
    * - scan_out
      - out
      - required 4.2 ns before the next edge, 10 ns in shift
-     - 4.047 ns after the edge
+     - 4.506 ns after the edge
    * - scan_en
      - in
      - held at 0 in func and at 1 in shift, not timed
@@ -230,22 +230,22 @@ fast corners.
      - out
      - core_clk
      - required 4.2 ns before the next edge
-     - 3.497 ns after the edge
+     - 3.999 ns after the edge
    * - rst_core_n
      - in
      - core_clk
      - valid 4.2 ns after the edge
-     - setup -0.377 ns
+     - setup -0.616 ns
    * - rst_fsb0_n, rst_fsb1_n
      - in
      - own bus clock
      - valid 3.8 ns after the edge
-     - setup 0.030 ns
+     - setup 0.108 ns
    * - rst_cfg_n
      - in
      - cfg_clk
      - valid 20 ns after the edge
-     - setup -1.032 ns
+     - setup -0.460 ns
 
 Resets
 ------

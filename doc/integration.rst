@@ -345,7 +345,7 @@ Scan
 
 Every flip-flop is an sg13g2_sdfrbpq_1 on one of eight chains, which runs from
 scan_in[k] to scan_out[k] for chain k. The chains hold 5,948 flops,
-743 or 744 on each chain (release 1.3 full run). Each scan_in and scan_out passes an
+743 or 744 on each chain (release 1.4 full run). Each scan_in and scan_out passes an
 sg13g2_buf_2 placed at its pin.
 
 The chains are stitched by location after placement, so their order is fixed
@@ -362,7 +362,7 @@ A lockup latch (sg13g2_dllrq_1, named scan_lockup_N) sits on every hop between
 clock domains. Its gate is the launching flop's clock, and it is transparent
 while that clock is low. It keeps the previous bit on its output until the
 launching clock falls, so a capturing domain clocked later than the launching
-one still takes that bit. The block of the release 1.3 full run contains five
+one still takes that bit. The block of the release 1.4 full run contains six
 lockup latches.
 
 scan_en drives the scan enable of every flop and the test enable of every
@@ -394,9 +394,9 @@ connects to these pins on TopMetal2.
 
 Static IR drop is held to 3% of the supply on each rail, measured from the
 block's pins with ideal supplies there, at the power of the sustained workload
-in the functional mode at the typical corner. The sign-off run of release 1.3
-(the record run on the sixth run's final database) gives 0.118% (1.41 mV) on
-VDD and 0.110% (1.32 mV) on VSS. The drop in the chip grid ahead of those pins
+in the functional mode at the typical corner. The sign-off run of release 1.4
+on its run's final database gives 0.15% (1.75 mV) on VDD and 0.13% (1.52 mV)
+on VSS (the ir check's VDD.log and VSS.log). The drop in the chip grid ahead of those pins
 is in addition.
 
 .. list-table::
@@ -437,7 +437,7 @@ rerouted nets in up to three rounds. In the first change stage a pin that the
 diodes leave over the ratio gets an sg13g2_buf_8 beside it, so that the long
 wire ends on the larger gate of the buffer. The sign-off antenna check
 (check_antennas with the kit's rules) reports no net over the ratio on the
-final database of release 1.3's sixth run. It covers the block's own wires. A chip
+final database of release 1.4's run. It covers the block's own wires. A chip
 wire that ends on a block pin is checked at the chip level.
 
 Hand-off
@@ -521,7 +521,7 @@ come from the rebuild.
      - port timing data sheet
 
 The LEF, the Liberty models and the data sheet name their generator, its make
-target (``make handoff-pins``) and the run they come from (release 1.3 full
+target (``make handoff-pins``) and the run they come from (release 1.4 full
 run) in their first lines. They are listed under
 [[rebuilt]] in the sign-off configuration (signoff/khovsgol_sf.toml), so the
 rebuilt check compares the committed views with those that ``make handoff``
@@ -650,11 +650,9 @@ and lists them with the reason:
 - the inputs with no load inside the block (bits of mem_cpl_addr, reg_addr
   and reg_wdata).
 
-On the final database of release 1.3's sixth run these were 43 ports (3 bits
-of slice_id, rst_cfg_n, 9 bits of reg_rdata, scan_en and 29 inputs without
-load), and 766 port paths were compared at each corner. In the ``make
-signoff`` run of that database the views agreed within 2.7 ps at every
-corner.
+On the final database of release 1.4's run, 766 port paths were compared at
+each corner. In the ``make signoff`` run of that database the views agreed
+within 0.5 ps at every corner (runs/signoff_release_1_4.txt).
 
 In release 1.2's clean run the read-back of release 1.2's models, which are
 made in the same way, agreed within 1.1 ps.
@@ -662,8 +660,9 @@ made in the same way, agreed within 1.1 ps.
 Earlier releases
 ----------------
 
-The models of releases 1.0 and 1.1 carry weaknesses that release 1.3's do not.
-Release 1.2's models are made in the same way as release 1.3's.
+The models of releases 1.0 and 1.1 carry weaknesses that release 1.4's do not.
+Release 1.2's and release 1.3's models are made in the same way as release
+1.4's.
 
 .. list-table::
    :header-rows: 1
@@ -683,6 +682,10 @@ Release 1.2's models are made in the same way as release 1.3's.
      - sg13g2_buf_2 counted
    * - 1.2
      - views/release_1_2/
+     - derated
+     - no driving cell
+   * - 1.3
+     - views/release_1_3/
      - derated
      - no driving cell
 

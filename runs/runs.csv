@@ -58,3 +58,7 @@ release_1_3_run6,a39907e,routed,32,,,2222.40 x 1481.76,-1.062,-24.306,-0.010,0,0
 release_1_3_run6_eco,b62ff89,eco,32,,,2222.40 x 1481.76,-0.800,-13.958,0.026,,,,release_1_3.rst
 release_1_3_run6_close_first,449f66f,final,32,,,2222.40 x 1481.76,-0.763,-8.893,0.030,,,,release_1_3.rst
 release_1_3_run6_final,57a2625,final,32,,,2222.40 x 1481.76,0.060,0.000,0.030,0,0,,release_1_3.rst
+release_1_4_first_form_eco,a57d96b,eco,32,41218,32489,2222.40 x 1481.76,-1.413,-80.992,-0.056,0,,,release_1_4.rst
+release_1_4_grouted,bcb58b3,global_route,32,41332,32610,2222.40 x 1481.76,-1.010,-9.158,0.000,0,,,release_1_4.rst
+release_1_4_closed2,ff6f7fe,final,32,,,2222.40 x 1481.76,-0.184,-1.157,0.031,,,,release_1_4.rst
+release_1_4_final,c23c46f,final,32,,,2222.40 x 1481.76,-0.099,-0.099,0.031,0,0,,release_1_4.rst

@@ -2,32 +2,33 @@
 
 khovsgol-sf is one slice of the inclusive snoop filter of a dual-bus server chipset hub. It looks up one request per core cycle, from either processor bus, in an 8-way, 512-set filter held in nine two-port SRAMs, and tracks every line in flight in a tracker of flip-flops. The block is built flat in IHP SG13G2 at 118 MHz, with about 31,000 cells besides the SRAMs, and is handed to chip integration as GDS, netlist, abstract LEF and Liberty timing models (the Integration chapter).
 
-<img src="runs/routed.png" alt="Release 1.3, routed" width="450">
+<img src="runs/routed.png" alt="Release 1.4, routed" width="450">
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is a new full run of the flow from the RTL of release 1.1 with three faults mended. Releases 1.0, 1.1 and 1.2 carry all three:
+Release 1.4 is a new full run of the flow from release 1.3's RTL with two faults mended. Releases 1.0 to 1.3 carry both:
 
-- TRACKER_LIMIT 2 or 3 refused every read for ever once both buses held a reservation, and 0 or 1 admitted no read. A limit below 2 now acts as 2, and a claim larger than the limit is met by an empty tracker (Interface, sections Admission and Registers).
-- Three reads that an agent repeats at once could retry each other for ever, because a younger read refused in L1 still held back the victim of an older lookup. A younger read that fails the tracker test in L1 even with only the pending reads' entries counted as in use is now left out of the victim compare (Interface, section Decision).
-- At power-up the core could leave reset before the register port and write TRACKER_LIMIT or WAY_ENABLE with the port's power-up values. The core now holds the register handshake while it is in reset, while rst_cfg_n is low and until the port's own reset has ended (Interface, section Register port).
+- An admitted read could be retried on every round while other reads waited for memory, because the victim compare left out a younger read only when it was short of tracker room with the pending reads' entries alone counted as in use; a read refused for other entries in use, or for snoop-queue or defer-queue room, still held back the older lookup's eviction. A refused read in L2 or L3 is now left out of the victim compare, and a read in L1 no longer holds the victim back: when the victim is evicted, that read, if admitted, gives RETRY in its own L4 and finds the victim's entry when it is repeated. A read three lookups behind an evicting read therefore now gives RETRY where the older read did (Interface, section Decision, step 4).
+- A register read made just before a core reset could return 0, because the core reset cleared the read data while the acknowledge could still be passing the port's synchronizer. A core reset now leaves the read data as it is, so such a read returns the value before the reset or, made again after it, the value after it (Interface, section Register port).
 
-The ID register reads version 0x03. Release 1.1's patches of the RTL, bench, model, vectors and tests are folded into the sources, so rtl/ holds release 1.3's RTL and `make signoff` builds and signs off release 1.3 alone. `make handoff` writes the models from the clock pins with the block's derates, as release 1.2's were. The record is runs/release_1_3.rst.
+The ID register reads version 0x04. The record is runs/release_1_4.rst.
 
-Release 1.3 is signed off: `make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` on the final database of the sixth full run (runs/release_1_3.rst) ended SIGNOFF PASS, 32 checks passed, frozen and levels not applicable, with the record check passing against runs/signoff.csv, and the project's nine checks passed on the same database (runs/signoff_release_1_3.txt). Sign-off's figures of that run: setup slack +0.060 ns and hold slack +0.030 ns, 75.09 mW, 815,132 um2 of cells, 4.36 m of wire, 11 timing exceptions. The views in views/ are release 1.3's (`make views`), and the picture above is runs/routed.png.
+Release 1.4 is not signed off. `make signoff THREADS=6 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` on the final database of its run ended SIGNOFF FAIL (runs/signoff_release_1_4.txt): setup -0.099 ns at the slow corner on one endpoint (g_way[7]'s SRAM output A_DOUT[30] to its capture flop g_way[7].u_slice.read_word[30], placed far from the macro), so the release margin of 0.030 ns is missed too, and fsb1_dfr_ready to fsb1_dfr_valid has +0.004 ns; one cell output over its load limit (_41986_/Y, 310.9 fF against 300 fF); and the record check, since runs/signoff.csv still holds release 1.3's figures (power 76.66 mW against 75.09, wire 4.66 m against 4.36 m). Of the project's nine checks, the skew check fails (core_clk skew 0.716 ns with the SRAM clock pins at the slow corner, limit 0.6 ns; g_way[0]'s SRAM leads the registers by -0.031 ns where the others lead by 0.14 to 0.34 ns) and the other eight pass. Each stands in signoff/pending. The hand-off views in views/ are release 1.4's, from that database; release 1.3's signed-off views are in views/release_1_3/.
 
-The run was not one piece from an empty build folder: the sixth run went up to its change stage in one `make signoff` from a fresh clone of a39907e, and each later stage was run again on the same build folder in clones of later commits, which changed only the change stage (b62ff89) and the closing change (57a2625); every stage hangs on a content stamp of its inputs, so a stage whose inputs had not changed was not redone. runs/release_1_3.rst has the stages, their times and their slacks.
+The run was made from an empty build folder, but not in one piece: the change stages stopped on faults of the incremental global router twice and the last change stage was added, each redoing only the stages from the one changed (runs/release_1_4.rst, section The layout run).
 
-Tests of the mends: tests/cases/tracker_limit_low_both_reserved.case and tests/cases/victim_refused_younger_read.case in the bench's cases run, and a four-state power-up bench with the resets released in the worst order (`make check-powerup` on the RTL, `make check-powerup-netlist` on the synthesized and final netlists). The two cases and the power-up bench on the RTL fail on release 1.1's RTL, and both power-up targets have a failing case on a copy whose hold follows the core reset alone. The Murphi pipeline model follows the new victim compare (Protocol models).
+Tests of the mends: tests/cases/victim_refused_other_entries.case in the bench's cases run, and in the registers run a TRACKER_LIMIT read swept over 32 offsets before a core reset. Both fail on release 1.3's RTL and pass on release 1.4's (runs/release_1_4.rst, section Tests of the mends). The reference model and the Murphi pipeline model follow the mended rules (Protocol models).
 
-Open in release 1.3:
+Open in release 1.4:
 
-- a clean run of `make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` in one piece from a fresh clone in an empty build folder; `make final` from an empty folder at 142e4b0 gave the same final netlist and DEF as the signed-off build (runs/release_1_3.rst, section Clean run), but its GDS, hand-off and sign-off were not run
-- the victim compare still counts a younger read that is short of tracker room only because of entries other than the pending reads'; it holds the victim back until those entries retire, on completions and snoop dones that the hub owes (runs/release_1_3.rst)
+- sign-off: the setup miss, the release margin, the one load miss, the record and the skew check above (signoff/pending), and a clean run of `make signoff` in one piece
+- a register read whose access a core reset of two to about five core cycles makes again while the port answers the first acknowledge can meet rdata as it is loaded again; this window was found by reasoning, no test reaches it, and release 1.3 had it too (runs/release_1_4.rst)
 - the hand-off read-back leaves rst_cfg_n out, since its set_max_delay to the core_clk synchronizer ignores clock latency, and so does not read back its path to its own cfg_clk synchronizer either (Integration, section Hand-off)
 - sign-off's drc checks no density and leaves out the kit's extra rules at this size (its own note), and its equiv and rtl checks compare with scan_en at 0 only; scan shift is covered by the project's scan-shift check
 
 ## Earlier releases
+
+- Release 1.3 (runs/release_1_3.rst) mended three faults of release 1.1's RTL by a new full run and was signed off at commit 55ff4d2, where `make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` builds it (views/release_1_3/, runs/routed_release_1_3.png). Its ID reads version 0x03.
 
 Releases 1.0 to 1.2 are rebuilt at commit fdae1eb, where `make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` rebuilds release 1.0 from its RTL, release 1.1 on its final database and release 1.2 on release 1.1's, and signs off the three configurations. At this commit their scripts and patches stay in the tree for reference and are outside the build and CI: eco/ (release 1.1's patches, edit and repair scripts and eco/eco1.mk), eco2/ (release 1.2's recovery and limit stages and eco2/eco2.mk), and the configurations signoff/khovsgol_sf_eco1.toml and signoff/khovsgol_sf_eco2.toml.
 
@@ -41,7 +42,7 @@ The test command is `make test`, which `.ci/run` calls after installing pytest a
 
 | command | what it builds |
 | --- | --- |
-| `make gds`, `make handoff` | release 1.3 from synthesis to GDS in build/flow, and its hand-off views from the clock pins with derated models |
+| `make gds`, `make handoff` | release 1.4 from synthesis to GDS in build/flow, and its hand-off views from the clock pins with derated models |
 | `make views`, `make routed_image` | the hand-off views copied into views/, and runs/routed.png |
 | `make signoff` | the full run from a clean checkout, the sign-off run of signoff/khovsgol_sf.toml and the project's checks on the final database, whichever fails; `SIGNOFF_FLAGS=--release` adds the release bars |
 | `make check-hold-typical`, `check-hold-area`, `check-skew`, `check-xprop`, `check-scan-shift`, `check-handoff-readback-pins`, `check-clock-gates`, `check-powerup`, `check-powerup-netlist` | the project's own checks, which `make signoff` runs; `make checks-fail`, `check-clock-gates-fails`, `check-powerup-fails` and `check-powerup-netlist-fails` show them failing on a bad input |
@@ -73,7 +74,7 @@ The IHP SG13G2 PDK is read in place from `$PDK_ROOT/ihp-sg13g2`, and the flow pl
 
 | path | content |
 | --- | --- |
-| rtl/ | SystemVerilog RTL of release 1.3, one module per file |
+| rtl/ | SystemVerilog RTL of release 1.4, one module per file |
 | tb/ | testbench, vector generator, the generated vectors and the power-up bench |
 | tests/ | tests of the reference model, tests/cases/ the scenario and counterexample files, tests/checks/ the bad inputs of the own checks |
 | model/ | Python reference model, and the Murphi models in model/murphi/ |
@@ -81,7 +82,7 @@ The IHP SG13G2 PDK is read in place from `$PDK_ROOT/ihp-sg13g2`, and the flow pl
 | flow/ | one Yosys or OpenROAD script for each stage, and the floorplan check |
 | checks/ | the project's own checks, and in checks/faults/ the patches of their failing cases |
 | signoff/ | the sign-off configuration, locked limits and the pending list; the configurations of releases 1.1 and 1.2 |
-| views/ | release 1.3's hand-off views from `make views`; views/release_1_1/ and views/release_1_2/ those handed over with releases 1.1 and 1.2 |
+| views/ | release 1.4's hand-off views from `make views`; views/release_1_1/, views/release_1_2/ and views/release_1_3/ those handed over with releases 1.1 to 1.3 |
 | eco/, eco2/ | the engineering changes of releases 1.1 and 1.2, which run at commit fdae1eb |
 | doc/ | specification, interface, models, integration notes and design review |
 | runs/ | the table of runs, the records and the layout pictures |

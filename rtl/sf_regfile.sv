@@ -36,7 +36,7 @@ module sf_regfile #(
   localparam logic [5:0] ADDR_ECC_UNCORRECTABLE = 6'h04;
   localparam logic [5:0] ADDR_STATUS            = 6'h05;
 
-  localparam logic [31:0] ID_VALUE = {16'h5346, 8'(TRACKER_ENTRIES), 8'h04};
+  localparam logic [31:0] ID_VALUE = {16'h5346, 8'(TRACKER_ENTRIES), 8'h05};
 
   logic        req_sync;
   logic        port_reset;
@@ -96,9 +96,16 @@ module sf_regfile #(
   assign write  = access & we;
   assign word   = addr[7:2];
 
+  // A core reset keeps an acknowledge that is already high for as long as
+  // the request stays high, so that the port, which may already have caught
+  // it, answers it and the access is not made again: rdata then holds from
+  // the access until the port has dropped the request. The acknowledge
+  // cannot rise during the reset, and the port-side holds clear it.
   always_ff @(posedge clk) begin
-    if (hold) begin
+    if (port_reset | ~port_up_sync) begin
       ack_level <= 1'b0;
+    end else if (rst) begin
+      ack_level <= ack_level & req_sync;
     end else begin
       ack_level <= req_sync;
     end
@@ -224,9 +231,8 @@ module sf_regfile #(
     endcase
   end
 
-  // rdata is loaded by an access alone and a core reset leaves it as it is:
-  // an acknowledge that a core reset clears can still be passing the port's
-  // synchronizer, and the port then answers with rdata
+  // rdata is loaded by an access alone and a core reset leaves it as it is,
+  // so that the port answers a kept acknowledge with the access's word
   sf_clock_gate u_rdata_gate (
     .clk        (clk),
     .enable     (access),

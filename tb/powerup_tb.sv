@@ -18,7 +18,7 @@ module powerup_tb;
   // End the run before 16.093 us, where a cfg_clk edge first falls on a core_clk edge.
   localparam real TIME_LIMIT_NS = 15000.0;
 
-  localparam logic [7:0] ID_VERSION = 8'h04;
+  localparam logic [7:0] ID_VERSION = 8'h05;
   localparam logic [31:0] ID_VALUE = {16'h5346, 8'(TRACKER_ENTRIES), ID_VERSION};
 
   logic core_clk = 0;

@@ -176,7 +176,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/gds.inputs.sha
 # clock pins as the chip drives them, the SPEF and the SDC of both modes, and
 # the port timing data sheet from the timing models (mk/handoff_pins.mk)
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_PASS ?= release 1.4 full run
+HANDOFF_PASS ?= release 1.5 full run
 export HANDOFF_PASS
 $(FLOW_DIR)/handoff/manifest.sha256: $(FLOW_DIR)/final.gds $(FLOW_DIR)/handoff.inputs.sha
 	$(MAKE) handoff-pins FLOW_DIR=$(FLOW_DIR)
@@ -197,7 +197,7 @@ $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb ;
 
 # both the sign-off run and the project's own checks run, whichever fails
 SIGNOFF_CHECKS := check-hold-typical check-hold-area check-skew check-xprop check-scan-shift \
-	check-handoff-readback-pins check-clock-gates check-powerup check-powerup-netlist
+	check-handoff-readback-pins check-clock-gates check-powerup check-powerup-netlist check-register-crossing
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures

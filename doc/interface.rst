@@ -404,19 +404,20 @@ reset synchronizer has released, so that the power-up state of the port is
 never acted on, whatever the order in which the resets are released. A request
 that reaches the core during a core reset is made at the first core edge after
 the reset, a read then returns the value after the reset, and the acknowledge
-follows as for any access. Because a core reset clears the acknowledge, an
-access made just before the reset whose acknowledge the port had not yet seen
-is made again after it, so a register written just before a core reset can
-hold the written value instead of its reset value. A core reset leaves the
-read data of the last access as it is, so a read made just before a core reset
-returns the register's value before the reset or, when it is made again after
-the reset, its value after the reset.
+follows as for any access. When rst_core_n is first sampled low at core edge
+a, an access that falls at edge a+1 or earlier is made before the reset, and
+one that would fall at edge a+2 or later is made after it. An access made
+before a core reset is not made again. A core reset keeps its acknowledge while the request is held and leaves
+the read data as it is, so a read made just before a core reset returns the
+register's value before the reset, and the read data does not change between
+the access and the cfg_clk edge at which the port takes it. A register written
+just before a core reset holds its reset value after it.
 
 =======  ====================  =====  ===========================================
 address  register              mode   function
 =======  ====================  =====  ===========================================
 0x00     ID                    RO     31:16 0x5346, 15:8 TRACKER_ENTRIES,
-                                      7:0 version 0x04
+                                      7:0 version 0x05
 0x04     WAY_ENABLE            RW     7:0 way enables, reset 0xFF
 0x08     TRACKER_LIMIT         RW     5:0 usable tracker entries, reset
                                       TRACKER_ENTRIES. Every value is read
@@ -643,8 +644,8 @@ bus reset in mid-traffic                        see Resets; first request after 
 core reset in mid-traffic                       see Resets; results, defer replies and
                                                 snoops already in the port registers stay
 register access during a core reset             made at the first core edge after the reset
-register read just before a core reset          the value before the reset, or the value
-                                                after it when made again after the reset
+register access just before a core reset        not made again; a read returns the value
+                                                before the reset
 register access during traffic                  a register write takes effect at one core
                                                 edge, which may be the edge at which a lookup
                                                 updates a counter or STATUS; the order against

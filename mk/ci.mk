@@ -16,7 +16,8 @@ test-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # the project's checks that need only the sources, each with its failing case
-test-checks: check-clock-gates check-clock-gates-fails check-powerup check-powerup-fails check-powerup-netlist-fails
+test-checks: check-clock-gates check-clock-gates-fails check-powerup check-powerup-fails check-powerup-netlist-fails \
+	check-register-crossing check-register-crossing-fails
 
 # flow through placement, the floorplan check with its failing case, and the early sign-off
 test-flow: place check-floorplan check-floorplan-fails

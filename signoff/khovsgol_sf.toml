@@ -136,7 +136,7 @@ reason = "request and acknowledge levels of the register handshake and the port'
 [[crossing]]
 scheme = "qualified"
 from = ["cfg_we", "cfg_addr", "cfg_wdata", "core_rdata"]
-reason = "cfg_we, cfg_addr and cfg_wdata are held by the port while its request level is high; core_rdata is loaded only by an access, at the edge that raises the acknowledge level, and a core reset leaves it as it is, so it is held until the port has answered and dropped its request, except when a core reset of two to about five core cycles makes the access again in the cycles in which the port answers the first one (README, open items)"
+reason = "cfg_we, cfg_addr and cfg_wdata are held by the port while its request level is high; core_rdata is loaded only by an access, at the edge that raises the acknowledge level; a core reset leaves it as it is and keeps the acknowledge while the request is held, so no access is made again and core_rdata is held until the port has answered and dropped its request"
 
 # the release margins
 [[goal]]

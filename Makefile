@@ -15,9 +15,12 @@ FINAL_FROM := $(if $(filter 1,$(ECO)),eco,routed)
 # names the database that the final views are taken from. DRIVERS=1, the
 # default with CLOSE=2, runs the last change (flow/eco_drivers.tcl), which
 # buffers weak drivers of long wires on the second closing change's database
+# MARGIN=1, the default with DRIVERS=1, runs the margin change
+# (flow/eco_margin.tcl) on the last change's database and its own extraction
 CLOSE ?= 2
 DRIVERS ?= 1
-FINAL_DB := $(if $(filter 1,$(ECO)),$(if $(filter 2,$(CLOSE)),$(if $(filter 1,$(DRIVERS)),drivers,closed2),$(if $(filter 1,$(CLOSE)),closed,eco)),routed)
+MARGIN ?= 1
+FINAL_DB := $(if $(filter 1,$(ECO)),$(if $(filter 2,$(CLOSE)),$(if $(filter 1,$(DRIVERS)),$(if $(filter 1,$(MARGIN)),margin,drivers),closed2),$(if $(filter 1,$(CLOSE)),closed,eco)),routed)
 export DESIGN TRACKER_ENTRIES THREADS FLOW_DIR RTL_FILES PLATFORM_DIR SRAM_DIR FINAL_FROM FINAL_DB
 
 OPENROAD := openroad -no_init -no_splash -exit
@@ -58,6 +61,8 @@ INPUTS_closedspef := flow/extract_eco.tcl $(COMMON)
 INPUTS_closed2 := flow/eco_close.tcl flow/incremental_route.tcl flow/views.tcl $(COMMON)
 INPUTS_closed2spef := flow/extract_eco.tcl $(COMMON)
 INPUTS_drivers := flow/eco_drivers.tcl flow/incremental_route.tcl flow/views.tcl $(COMMON)
+INPUTS_driversspef := flow/extract_eco.tcl $(COMMON)
+INPUTS_margin := flow/eco_margin.tcl flow/incremental_route.tcl flow/views.tcl $(COMMON)
 STAMP_routed := $(FINAL_FROM)
 STAMP_final := $(FINAL_DB)
 # the name of the pass that the views carry in their first lines
@@ -66,7 +71,7 @@ INPUTS_final := flow/final.tcl flow/clock_report.tcl flow/views.tcl $(COMMON)
 INPUTS_gds := flow/stream_gds.py
 INPUTS_handoff = $(HANDOFF_PINS_INPUTS) $(COMMON)
 
-.PHONY: all synth floorplan scan pdn place_global place_detail place stitch cts repair global_route detail_route eco close \
+.PHONY: all synth floorplan scan pdn place_global place_detail place stitch cts repair global_route detail_route eco close margin \
 	close2 drivers final gds handoff views image routed_image check-floorplan check-floorplan-fails signoff clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -92,6 +97,7 @@ eco: $(FLOW_DIR)/eco.odb
 close: $(FLOW_DIR)/closed.odb
 close2: $(FLOW_DIR)/closed2.odb
 drivers: $(FLOW_DIR)/drivers.odb
+margin: $(FLOW_DIR)/margin.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 handoff: $(FLOW_DIR)/handoff/manifest.sha256
@@ -160,6 +166,13 @@ $(FLOW_DIR)/closed2.spef: $(FLOW_DIR)/closed2.odb $(FLOW_DIR)/closed2spef.inputs
 
 $(FLOW_DIR)/drivers.odb: $(FLOW_DIR)/closed2.odb $(FLOW_DIR)/closed2.spef $(FLOW_DIR)/drivers.inputs.sha
 	$(call openroad,eco_drivers)
+
+$(FLOW_DIR)/drivers.spef: $(FLOW_DIR)/drivers.odb $(FLOW_DIR)/driversspef.inputs.sha
+	EXTRACT_FROM=drivers $(call openroad_as,extract_eco,extract_drivers)
+
+$(FLOW_DIR)/margin.odb: $(FLOW_DIR)/drivers.odb $(FLOW_DIR)/drivers.spef $(FLOW_DIR)/margin.inputs.sha
+	$(call openroad,eco_margin)
+	grep -A4 -E '^(extracted|setup repaired|[0-9]+ (registers|cells))' $(FLOW_DIR)/margin_timing.txt
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/$(FINAL_DB).odb $(FLOW_DIR)/final.inputs.sha
 	$(call openroad,final)

@@ -62,3 +62,6 @@ release_1_4_first_form_eco,a57d96b,eco,32,41218,32489,2222.40 x 1481.76,-1.413,-
 release_1_4_grouted,bcb58b3,global_route,32,41332,32610,2222.40 x 1481.76,-1.010,-9.158,0.000,0,,,release_1_4.rst
 release_1_4_closed2,ff6f7fe,final,32,,,2222.40 x 1481.76,-0.184,-1.157,0.031,,,,release_1_4.rst
 release_1_4_final,c23c46f,final,32,,,2222.40 x 1481.76,-0.099,-0.099,0.031,0,0,,release_1_4.rst
+release_1_5_grouted,d91d2f7,global_route,32,41525,32705,2223.36 x 1481.76,-1.037,-23.133,0.000,0,,,release_1_5.rst
+release_1_5_routed,d91d2f7,detail_route,32,,,2223.36 x 1481.76,-0.798,-82.601,-0.022,0,0,,release_1_5.rst
+release_1_5_final,4de70c0,final,32,,,2223.36 x 1481.76,0.067,0.000,0.030,0,0,,release_1_5.rst

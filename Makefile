@@ -51,18 +51,18 @@ INPUTS_placed := flow/place_detail.tcl $(COMMON)
 INPUTS_stitched := flow/scan_stitch.tcl $(COMMON)
 INPUTS_cts := flow/cts.tcl flow/clock_report.tcl $(COMMON)
 INPUTS_repaired := flow/repair.tcl flow/clock_report.tcl $(COMMON)
-INPUTS_grouted := flow/global_route.tcl flow/clock_report.tcl $(COMMON)
+INPUTS_grouted := flow/global_route.tcl flow/macro_diodes.tcl flow/clock_report.tcl $(COMMON)
 INPUTS_routed := flow/detail_route.tcl $(COMMON)
 INPUTS_extract := flow/extract.tcl $(COMMON)
-INPUTS_eco := flow/eco.tcl flow/incremental_route.tcl flow/views.tcl $(COMMON)
+INPUTS_eco := flow/eco.tcl flow/macro_diodes.tcl flow/incremental_route.tcl flow/views.tcl $(COMMON)
 INPUTS_ecospef := flow/extract_eco.tcl $(COMMON)
-INPUTS_closed := flow/eco_close.tcl flow/incremental_route.tcl flow/views.tcl $(COMMON)
+INPUTS_closed := flow/eco_close.tcl flow/macro_diodes.tcl flow/incremental_route.tcl flow/views.tcl $(COMMON)
 INPUTS_closedspef := flow/extract_eco.tcl $(COMMON)
-INPUTS_closed2 := flow/eco_close.tcl flow/incremental_route.tcl flow/views.tcl $(COMMON)
+INPUTS_closed2 := flow/eco_close.tcl flow/macro_diodes.tcl flow/incremental_route.tcl flow/views.tcl $(COMMON)
 INPUTS_closed2spef := flow/extract_eco.tcl $(COMMON)
-INPUTS_drivers := flow/eco_drivers.tcl flow/incremental_route.tcl flow/views.tcl $(COMMON)
+INPUTS_drivers := flow/eco_drivers.tcl flow/macro_diodes.tcl flow/incremental_route.tcl flow/views.tcl $(COMMON)
 INPUTS_driversspef := flow/extract_eco.tcl $(COMMON)
-INPUTS_margin := flow/eco_margin.tcl flow/incremental_route.tcl flow/views.tcl $(COMMON)
+INPUTS_margin := flow/eco_margin.tcl flow/macro_diodes.tcl flow/incremental_route.tcl flow/views.tcl $(COMMON)
 STAMP_routed := $(FINAL_FROM)
 STAMP_final := $(FINAL_DB)
 # the name of the pass that the views carry in their first lines
@@ -189,7 +189,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/gds.inputs.sha
 # clock pins as the chip drives them, the SPEF and the SDC of both modes, and
 # the port timing data sheet from the timing models (mk/handoff_pins.mk)
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_PASS ?= release 1.5 full run
+HANDOFF_PASS ?= release 1.6 full run
 export HANDOFF_PASS
 $(FLOW_DIR)/handoff/manifest.sha256: $(FLOW_DIR)/final.gds $(FLOW_DIR)/handoff.inputs.sha
 	$(MAKE) handoff-pins FLOW_DIR=$(FLOW_DIR)
@@ -210,7 +210,8 @@ $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb ;
 
 # both the sign-off run and the project's own checks run, whichever fails
 SIGNOFF_CHECKS := check-hold-typical check-hold-area check-skew check-xprop check-scan-shift \
-	check-handoff-readback-pins check-clock-gates check-powerup check-powerup-netlist check-register-crossing
+	check-handoff-readback-pins check-clock-gates check-powerup check-powerup-netlist check-register-crossing \
+	check-macro-diodes check-antenna-gds
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures

@@ -431,14 +431,44 @@ conservative. Chip wiring over the block has not been checked.
 Antennas
 --------
 
-The flow repairs antenna ratios at global routing and again after the routing
-of each engineering-change stage, which adds diodes (sg13g2_antennanp) on the
-rerouted nets in up to three rounds. In the first change stage a pin that the
-diodes leave over the ratio gets an sg13g2_buf_8 beside it, so that the long
-wire ends on the larger gate of the buffer. The sign-off antenna check
-(check_antennas with the kit's rules) reports no net over the ratio on the
-final database of release 1.5's run. It covers the block's own wires. A chip
-wire that ends on a block pin is checked at the chip level.
+The SRAMs' LEF gives the gate and the wire inside each input only as areas,
+and check_antennas, which sign-off's antenna check runs, sees no more of a
+block than that. Measured on the GDS, with the gates and wires inside the
+SRAMs and a driver or a diode counted only from the metal that joins it, a
+route into or out of an SRAM can break the cumulative ratio of 200 where
+check_antennas passes it: a route that crosses an SRAM on Metal5 joins its
+driver only there, and the wire below is charged against the SRAM's gate
+alone.
+
+The flow therefore puts an antenna diode (sg13g2_antennanp) beside every
+signal input of each SRAM and beside every standard-cell input on a net that
+an SRAM drives, before the first global routing, and puts one back wherever a
+later repair or change moves such a pin to a new net (flow/macro_diodes.tcl).
+A diode beside an SRAM input lies just beyond the 40 um that the floorplan
+keeps free of cells in front of the SRAM's pins. Besides these, the flow
+repairs antenna ratios at global routing and again after the routing of each
+engineering-change stage, which adds diodes on the rerouted nets in up to
+three rounds; in the first change stage a pin that the diodes leave over the
+ratio gets an sg13g2_buf_8 beside it, so that the long wire ends on the
+larger gate of the buffer.
+
+Two project checks judge the result on the final database and its GDS:
+
+- ``make check-macro-diodes`` (checks/macro_diodes.tcl) fails when an SRAM
+  input has no diode on its net within 80 um, or a standard-cell input that an
+  SRAM drives none within 20 um.
+- ``make check-antenna-gds`` (checks/antenna_gds.py) runs a copy of the kit's
+  antenna deck, written at run time into the build folder, in which the
+  diode flag is always 0 and each layer's area counts for a gate only while
+  no diode or driver of more than 0.16 um2 is joined to it up to that layer,
+  over the whole GDS with the SRAMs. A cumulative metal ratio above 220, a
+  via ratio above 20 or a marker of another antenna rule fails it; a metal
+  ratio from 200 to 220 is listed as standing, as 'signoff help closing'
+  (section ihp-sg13g2) allows.
+
+The sign-off antenna check (check_antennas with the kit's rules) covers the
+block's own wires as its LEF abstracts state them. A chip wire that ends on a
+block pin is checked at the chip level.
 
 Hand-off
 --------

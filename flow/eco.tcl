@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/views.tcl
 source flow/incremental_route.tcl
+source flow/macro_diodes.tcl
 set ::clock_tree_built 1
 # the scenes first, their constraints once the parasitics are read
 load_unconstrained routed
@@ -174,6 +175,9 @@ detailed_placement
 foreach inst $kept {
     $inst setPlacementStatus PLACED
 }
+# a block pin that the repair put on a new net gets its diode again
+# (flow/macro_diodes.tcl); its nets are routed again with the new cells'
+utl::info FLW 232 "[llength [place_macro_diodes]] nets got diodes at the blocks"
 
 # the nets of every new, resized or moved cell lose their wires
 set changed {}
@@ -301,4 +305,5 @@ if {[check_antennas -report_file $flow/eco_antenna_left.rpt]} {
 check_placement
 check_supplies
 check_antennas -report_file $flow/eco_antenna.rpt
+report_macro_diodes "change stage"
 write_checkpoint eco

@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/views.tcl
 source flow/incremental_route.tcl
+source flow/macro_diodes.tcl
 set ::clock_tree_built 1
 
 # The closing change, on the engineering-change stage's routed database and
@@ -156,25 +157,6 @@ if {[sta::worst_slack_cmd max] * 1e9 < 0.05} {
 # with two diodes) with an sg13g2_buf_1 placed 200 um from the loads it took,
 # which its placement estimate timed at +0.055 ns and the routed database at
 # -0.763 ns.
-proc diode_only_fanout_nets {limit} {
-    set nets {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "SIGNAL"} continue
-        set loads 0
-        set diodes 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            incr loads
-            if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
-                incr diodes
-            }
-        }
-        if {$loads > $limit && $loads - $diodes <= $limit} {
-            lappend nets [$net getName]
-        }
-    }
-    return $nets
-}
 set diode_fanout [diode_only_fanout_nets 8]
 utl::info FLW 205 "[llength $diode_fanout] nets over the fanout limit by antenna diodes alone kept out of repair_design"
 foreach name $diode_fanout {
@@ -365,6 +347,9 @@ report_close "hold repaired, on the extracted parasitics of the unchanged nets"
 
 # the cells that were there keep their place; new ones are placed
 legalize_changed
+# a block pin that the repair put on a new net gets its diode again
+# (flow/macro_diodes.tcl); its nets are routed again with the new cells'
+utl::info FLW 232 "[llength [place_macro_diodes]] nets got diodes at the blocks"
 check_placement
 
 # the nets of every new, resized or moved cell lose their wires; new hold
@@ -439,4 +424,5 @@ check_supplies
 if {[check_antennas -report_file $flow/${close_to}_antenna.rpt]} {
     utl::warn FLW 96 "antenna ratios left over after the closing change: $flow/${close_to}_antenna.rpt"
 }
+report_macro_diodes "closing change"
 write_checkpoint $close_to

@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/views.tcl
 source flow/incremental_route.tcl
+source flow/macro_diodes.tcl
 set ::clock_tree_built 1
 
 # The last change, on the second closing change's routed database: a cell of
@@ -90,6 +91,11 @@ if {[dict size $drivers]} {
             $inst setPlacementStatus PLACED
         }
     }
+    # a cell input that a block drives and that a new buffer took gets its
+    # diode again (flow/macro_diodes.tcl)
+    set diode_nets [place_macro_diodes]
+    utl::info FLW 232 "[llength $diode_nets] nets got diodes at the blocks"
+    lappend touched {*}$diode_nets
     foreach net $touched {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -114,4 +120,5 @@ if {[dict size $drivers]} {
 check_placement
 check_supplies
 check_antennas -report_file $flow/drivers_antenna.rpt
+report_macro_diodes "last change"
 write_checkpoint drivers

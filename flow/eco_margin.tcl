@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/views.tcl
 source flow/incremental_route.tcl
+source flow/macro_diodes.tcl
 set ::clock_tree_built 1
 
 # The margin change, on the last change's routed database and its own
@@ -253,6 +254,9 @@ detailed_placement
 foreach inst $kept {
     $inst setPlacementStatus PLACED
 }
+# a block pin that the change put on a new net gets its diode again
+# (flow/macro_diodes.tcl); its nets are routed again with the new cells'
+utl::info FLW 232 "[llength [place_macro_diodes]] nets got diodes at the blocks"
 check_placement
 
 # the nets of every new, resized or moved cell lose their wires
@@ -319,4 +323,5 @@ for {set round 1} {$round <= 3} {incr round} {
 check_placement
 check_supplies
 check_antennas -report_file $flow/margin_antenna.rpt
+report_macro_diodes "margin change"
 write_checkpoint margin

@@ -1,8 +1,17 @@
 source flow/common.tcl
 source flow/clock_report.tcl
 set ::clock_tree_built 1
+source flow/macro_diodes.tcl
 load_checkpoint repaired all
 set_repair_slew
+
+# the diodes at the blocks (flow/macro_diodes.tcl) before the first routing:
+# placed with the design, then any left beyond reach once more on their own
+set added [llength [add_macro_diodes]]
+detailed_placement
+set again [llength [place_macro_diodes]]
+global_connect
+report_macro_diodes "$added nets got diodes at the blocks, $again again"
 
 # a uniform derating of 0.3 with the tracks on the cells' grid
 foreach layer {Metal2 Metal3 Metal4 Metal5} {
@@ -40,13 +49,26 @@ report_round "before repair"
 # once more.
 proc repair_round {round} {
     global flow
+    # a net over the fanout limit by its diodes alone is not split
+    set diode_fanout [diode_only_fanout_nets 8]
+    foreach name $diode_fanout {
+        set_dont_touch [get_nets $name]
+    }
     repair_design
+    foreach name $diode_fanout {
+        unset_dont_touch [get_nets $name]
+    }
     repair_timing -setup -setup_margin 0.05 -repair_tns 50 -max_passes 2000
     if {[remove_buffer_chains]} {
         repair_timing -setup -setup_margin 0.05 -repair_tns 50 -max_passes 2000 -skip_buffering
     }
     repair_hold -hold_margin 0.03 -max_buffer_percent 8
     detailed_placement
+    # a pin that the repair put on a new net, or whose diode the legalisation
+    # pushed away, gets its diode again
+    set added [llength [place_macro_diodes]]
+    global_connect
+    report_macro_diodes "repair round $round: $added nets got diodes at the blocks"
     global_route -congestion_iterations 100 -congestion_report_file $flow/congestion_repaired_$round.rpt -verbose
     estimate_parasitics -global_routing
 }
@@ -59,6 +81,10 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew 
 
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement
+# a pin left without a diode within reach is for check-macro-diodes to report
+if {[report_macro_diodes "after antenna repair"]} {
+    utl::warn FLW 231 "block pins without a diode beside them after global routing"
+}
 
 estimate_parasitics -global_routing
 report_round "after antenna repair"

@@ -17,7 +17,7 @@ test-signoff:
 
 # the project's checks that need only the sources, each with its failing case
 test-checks: check-clock-gates check-clock-gates-fails check-powerup check-powerup-fails check-powerup-netlist-fails \
-	check-register-crossing check-register-crossing-fails
+	check-register-crossing check-register-crossing-fails check-antenna-gds-fails
 
 # flow through placement, the floorplan check with its failing case, and the early sign-off
 test-flow: place check-floorplan check-floorplan-fails

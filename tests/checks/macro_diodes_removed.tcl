@@ -1,6 +1,7 @@
-# The failing case of checks/macro_diodes.tcl: the diodes beside the first
-# two SRAM inputs found are removed, and the diode beside one more is moved
-# 150 um along the block's edge.
+# The failing case of checks/macro_diodes.tcl: of the SRAM inputs that are
+# the only block pins on their nets, the diodes beside the first two found
+# are removed, and those beside a third are moved 150 um along the block's
+# edge.
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set found {}
@@ -9,13 +10,18 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [[$iterm getMTerm] getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} continue
+        # a net into one block pin only, so that each fault touches one pin
         set diodes {}
+        set block_pins 0
         foreach other [$net getITerms] {
-            if {[[[$other getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+            set master [[$other getInst] getMaster]
+            if {[$master getName] eq "sg13g2_antennanp"} {
                 lappend diodes [$other getInst]
+            } elseif {[$master isBlock]} {
+                incr block_pins
             }
         }
-        if {[llength $diodes]} {
+        if {[llength $diodes] && $block_pins == 1} {
             lappend found [list "[$inst getName]/[[$iterm getMTerm] getName]" $diodes]
         }
         if {[llength $found] == 3} break

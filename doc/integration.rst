@@ -93,8 +93,8 @@ budgets below are those of the functional mode, and every minimum delay is
 0 ns.
 
 The column "as met" gives the worst bit of each group at the slow corner, taken
-from the data sheet of release 1.5's run (views/khovsgol_sf_datasheet.txt, the
-final database of release 1.5's margin change, setup and hold with the
+from the data sheet of release 1.6's run (views/khovsgol_sf_datasheet.txt, the
+final database of release 1.6's margin change, setup and hold with the
 block's derates) and counted from the pin of the port's own clock. An input that also reaches registers of another clock (the
 ready inputs of the defer and snoop channels, and rst_cfg_n, which a core_clk
 synchronizer takes for the register port's hold, reach core_clk registers too)
@@ -116,13 +116,13 @@ fast corners.
        fsb0_req_did, fsb0_dfr_ready, fsb0_snp_ready, fsb0_snp_done
      - in
      - valid 3.8 ns after the edge
-     - setup 2.836 ns
+     - setup 2.995 ns
    * - fsb0_req_ready, fsb0_rsp_valid, fsb0_rsp_did, fsb0_rsp_agent,
        fsb0_rsp_result, fsb0_dfr_valid, fsb0_dfr_did, fsb0_dfr_agent,
        fsb0_snp_valid, fsb0_snp_addr, fsb0_snp_kind
      - out
      - required 3.4 ns before the next edge
-     - 1.612 ns after the edge
+     - 1.611 ns after the edge
 
 .. list-table:: Bus 1, fsb1_clk
    :header-rows: 1
@@ -136,13 +136,13 @@ fast corners.
        fsb1_req_did, fsb1_dfr_ready, fsb1_snp_ready, fsb1_snp_done
      - in
      - valid 3.8 ns after the edge
-     - setup 2.659 ns
+     - setup 2.870 ns
    * - fsb1_req_ready, fsb1_rsp_valid, fsb1_rsp_did, fsb1_rsp_agent,
        fsb1_rsp_result, fsb1_dfr_valid, fsb1_dfr_did, fsb1_dfr_agent,
        fsb1_snp_valid, fsb1_snp_addr, fsb1_snp_kind
      - out
      - required 3.4 ns before the next edge
-     - 1.670 ns after the edge
+     - 1.748 ns after the edge
 
 .. list-table:: Memory completion, core_clk
    :header-rows: 1
@@ -155,7 +155,7 @@ fast corners.
    * - mem_cpl_valid, mem_cpl_bus, mem_cpl_addr
      - in
      - valid 4.2 ns after the edge
-     - setup -0.431 ns
+     - setup -0.472 ns
 
 .. list-table:: Register port, cfg_clk
    :header-rows: 1
@@ -168,11 +168,11 @@ fast corners.
    * - reg_req, reg_we, reg_addr, reg_wdata
      - in
      - valid 20 ns after the edge
-     - setup 0.890 ns
+     - setup 0.879 ns
    * - reg_ack, reg_rdata
      - out
      - required 20 ns before the next edge
-     - 2.684 ns after the edge
+     - 2.694 ns after the edge
 
 .. list-table:: BIST, core_clk
    :header-rows: 1
@@ -185,11 +185,11 @@ fast corners.
    * - bist_en, bist_sel, bist_we, bist_re, bist_addr, bist_wdata
      - in
      - valid 4.2 ns after the edge
-     - setup 0.241 ns
+     - setup 0.275 ns
    * - bist_rdata
      - out
      - required 4.2 ns before the next edge
-     - 2.892 ns after the edge
+     - 2.876 ns after the edge
 
 .. list-table:: Scan, core_clk or the test clock
    :header-rows: 1
@@ -202,11 +202,11 @@ fast corners.
    * - scan_in
      - in
      - valid 4.2 ns after the edge, 10 ns in shift
-     - setup -0.032 ns
+     - setup -0.103 ns
    * - scan_out
      - out
      - required 4.2 ns before the next edge, 10 ns in shift
-     - 3.707 ns after the edge
+     - 3.597 ns after the edge
    * - scan_en
      - in
      - held at 0 in func and at 1 in shift, not timed
@@ -230,22 +230,22 @@ fast corners.
      - out
      - core_clk
      - required 4.2 ns before the next edge
-     - 3.471 ns after the edge
+     - 3.820 ns after the edge
    * - rst_core_n
      - in
      - core_clk
      - valid 4.2 ns after the edge
-     - setup -0.827 ns
+     - setup -0.832 ns
    * - rst_fsb0_n, rst_fsb1_n
      - in
      - own bus clock
      - valid 3.8 ns after the edge
-     - setup 0.284 ns
+     - setup 0.279 ns
    * - rst_cfg_n
      - in
      - cfg_clk
      - valid 20 ns after the edge
-     - setup -0.523 ns
+     - setup -0.522 ns
 
 Resets
 ------
@@ -345,7 +345,7 @@ Scan
 
 Every flip-flop is an sg13g2_sdfrbpq_1 on one of eight chains, which runs from
 scan_in[k] to scan_out[k] for chain k. The chains hold 5,948 flops,
-743 or 744 on each chain (release 1.5 full run). Each scan_in and scan_out passes an
+743 or 744 on each chain (release 1.6 full run). Each scan_in and scan_out passes an
 sg13g2_buf_2 placed at its pin.
 
 The chains are stitched by location after placement, so their order is fixed
@@ -362,7 +362,7 @@ A lockup latch (sg13g2_dllrq_1, named scan_lockup_N) sits on every hop between
 clock domains. Its gate is the launching flop's clock, and it is transparent
 while that clock is low. It keeps the previous bit on its output until the
 launching clock falls, so a capturing domain clocked later than the launching
-one still takes that bit. The block of the release 1.5 full run contains five
+one still takes that bit. The block of the release 1.6 full run contains five
 lockup latches.
 
 scan_en drives the scan enable of every flop and the test enable of every
@@ -394,9 +394,9 @@ connects to these pins on TopMetal2.
 
 Static IR drop is held to 3% of the supply on each rail, measured from the
 block's pins with ideal supplies there, at the power of the sustained workload
-in the functional mode at the typical corner. The sign-off run of release 1.5
-on its run's final database gives 0.12% (1.46 mV) on VDD and 0.11% (1.29 mV)
-on VSS (the ir check's VDD.log and VSS.log). The drop in the chip grid ahead of those pins
+in the functional mode at the typical corner. The sign-off run of release 1.6
+on its run's final database (``signoff run --record``) gives 0.12% (1.47 mV)
+on VDD and 0.11% (1.29 mV) on VSS (the ir check's VDD.log and VSS.log). The drop in the chip grid ahead of those pins
 is in addition.
 
 .. list-table::
@@ -465,6 +465,12 @@ Two project checks judge the result on the final database and its GDS:
   via ratio above 20 or a marker of another antenna rule fails it; a metal
   ratio from 200 to 220 is listed as standing, as 'signoff help closing'
   (section ihp-sg13g2) allows.
+
+On the final database of release 1.6's run (runs/release_1_6.rst) both
+pass: every SRAM input has a diode within 70.7 um and every cell input that
+an SRAM drives one within 19.6 um, and no gate is over 220; eight gates are
+from 200 to 204, two in g_way[4]'s SRAM, two in the PLRU SRAM and four of one
+sg13g2_xnor2_1.
 
 The sign-off antenna check (check_antennas with the kit's rules) covers the
 block's own wires as its LEF abstracts state them. A chip wire that ends on a
@@ -551,7 +557,7 @@ come from the rebuild.
      - port timing data sheet
 
 The LEF, the Liberty models and the data sheet name their generator, its make
-target (``make handoff-pins``) and the run they come from (release 1.5 full
+target (``make handoff-pins``) and the run they come from (release 1.6 full
 run) in their first lines. They are listed under
 [[rebuilt]] in the sign-off configuration (signoff/khovsgol_sf.toml), so the
 rebuilt check compares the committed views with those that ``make handoff``
@@ -690,8 +696,8 @@ made in the same way, agreed within 1.1 ps.
 Earlier releases
 ----------------
 
-The models of releases 1.0 and 1.1 carry weaknesses that release 1.5's do not.
-The models of releases 1.2 to 1.4 are made in the same way as release 1.5's.
+The models of releases 1.0 and 1.1 carry weaknesses that release 1.6's do not.
+The models of releases 1.2 to 1.5 are made in the same way as release 1.6's.
 
 .. list-table::
    :header-rows: 1
@@ -719,6 +725,10 @@ The models of releases 1.2 to 1.4 are made in the same way as release 1.5's.
      - no driving cell
    * - 1.4
      - views/release_1_4/ (not signed off)
+     - derated
+     - no driving cell
+   * - 1.5
+     - views/release_1_5/
      - derated
      - no driving cell
 

@@ -65,3 +65,6 @@ release_1_4_final,c23c46f,final,32,,,2222.40 x 1481.76,-0.099,-0.099,0.031,0,0,,
 release_1_5_grouted,d91d2f7,global_route,32,41525,32705,2223.36 x 1481.76,-1.037,-23.133,0.000,0,,,release_1_5.rst
 release_1_5_routed,d91d2f7,detail_route,32,,,2223.36 x 1481.76,-0.798,-82.601,-0.022,0,0,,release_1_5.rst
 release_1_5_final,4de70c0,final,32,,,2223.36 x 1481.76,0.067,0.000,0.030,0,0,,release_1_5.rst
+release_1_6_grouted,f876701,global_route,32,41525,32705,2223.36 x 1481.76,-1.310,-54.096,0.000,0,,,release_1_6.rst
+release_1_6_routed,f876701,detail_route,32,,,2223.36 x 1481.76,-0.836,-58.092,-0.014,0,0,,release_1_6.rst
+release_1_6_final,f876701,final,32,,,2223.36 x 1481.76,0.092,0.000,0.030,0,0,,release_1_6.rst

@@ -1,19 +1,19 @@
 name,figure,value
 khovsgol_sf,bench_lookups_per_kcycle,1000
 khovsgol_sf,bench_result_latency_cycles,6
-khovsgol_sf,cell_area_um2,811592
+khovsgol_sf,cell_area_um2,827805
 khovsgol_sf,core_area_um2,3.29449e+06
 khovsgol_sf,die_area_um2,3.32559e+06
 khovsgol_sf,excepted_endpoints,325
 khovsgol_sf,exceptions,11
-khovsgol_sf,hold_slack_ns,0.03011
+khovsgol_sf,hold_slack_ns,0.030323
 khovsgol_sf,max_delays_ns,76.94
 khovsgol_sf,period_ns,8.47
-khovsgol_sf,power_mw,74.6997
-khovsgol_sf,setup_slack_ns,0.066732
+khovsgol_sf,power_mw,74.765
+khovsgol_sf,setup_slack_ns,0.092071
 khovsgol_sf,synth_cells,41516
 khovsgol_sf,timed_endpoints,26166
-khovsgol_sf,wire_length_um,4.37342e+06
+khovsgol_sf,wire_length_um,4.40275e+06
 khovsgol_sf_eco1,bench_lookups_per_kcycle,1000
 khovsgol_sf_eco1,bench_result_latency_cycles,6
 khovsgol_sf_eco1,cell_area_um2,805844

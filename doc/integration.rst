@@ -686,9 +686,9 @@ and lists them with the reason:
 - the inputs with no load inside the block (bits of mem_cpl_addr, reg_addr
   and reg_wdata).
 
-On the final database of release 1.5's run, 766 port paths were compared at
+On the final database of release 1.6's run, 766 port paths were compared at
 each corner. In the ``make signoff`` run of that database the views agreed
-within 0.5 ps at every corner (runs/signoff_release_1_5.txt).
+within 0.5 ps at every corner (runs/signoff_release_1_6.txt).
 
 In release 1.2's clean run the read-back of release 1.2's models, which are
 made in the same way, agreed within 1.1 ps.

@@ -119,4 +119,34 @@ database, 15:27 to 16:04 UTC, wrote runs/signoff.csv: setup +0.092 ns, hold
 4,402,750 um (release 1.5: 4,373,420), IR drop 0.12% (1.47 mV) on VDD and
 0.11% (1.29 mV) on VSS. It failed only rebuilt, since the views committed
 then were release 1.5's; every other check passed, and levels and frozen had
-nothing to judge. The release run follows in this section once it has run.
+nothing to judge. With the views and the record committed, ``make signoff
+THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`` at commit 282e1bc, 16:06 to
+16:32 UTC, redid no flow stage (runs/signoff_release_1_6.txt). The row
+antenna-gds of signoff/pending, a key of the project's own, did not change
+the verdict.
+
+======================  ====================================================
+item                    value
+======================  ====================================================
+sign-off                SIGNOFF PASS khovsgol_sf, 32 passed; not
+                        applicable: frozen, levels
+setup, hold             +0.092 ns, +0.030 ns
+power, cell area        74.765 mW, 827,805 um2
+wire                    4,402,750 um
+IR drop                 0.12% (1.47 mV) on VDD, 0.11% (1.29 mV) on VSS
+the project's checks    twelve of twelve PASS: hold at typical (+0.031 ns),
+                        hold-cell area (0.71% with every hold-repair cell,
+                        limit 8%), skew (core_clk 0.463 ns with the SRAM
+                        clock pins, 0.273 ns without, slow corner),
+                        x-propagation, scan shift (8 chains of 743 or 744
+                        flops), hand-off read-back from the pins (766 paths,
+                        within 0.5 ps), clock gates, power-up on the RTL and
+                        on the synthesized and final netlists, register
+                        crossing (825 answers in the registers run), macro
+                        diodes, and the GDS antenna check (no gate over 220,
+                        eight from 200 to 204, 1,049 s at 8 threads)
+======================  ====================================================
+
+Left unchecked as before: sign-off's drc checks no density at this size, and
+its equiv and rtl checks compare with scan_en at 0 only (the scan-shift check
+covers shift). The hand-off read-back leaves rst_cfg_n out.

@@ -8,7 +8,7 @@ khovsgol-sf is one slice of the inclusive snoop filter of a dual-bus server chip
 
 Release 1.6 is a new full run of the flow from release 1.5's RTL, with antenna diodes at the SRAMs; its function is release 1.5's and its ID register reads version 0x05 as before. The SRAMs' LEF states the gate and the wire inside each input only as areas, and check_antennas, which sign-off's antenna check runs, sees no more of a block than that, so routes into and out of the SRAMs could break the cumulative antenna ratio of 200 where that check passed them. The flow now puts an sg13g2_antennanp beside every signal input of each SRAM and beside every standard-cell input on a net that an SRAM drives, before the first global routing, and again wherever a later repair or change moves such a pin to a new net (flow/macro_diodes.tcl; Integration, section Antennas). The record is runs/release_1_6.rst.
 
-Sign-off of release 1.6's final database: `signoff run --record` passed every check but rebuilt, whose committed views were not yet those of this run (setup +0.092 ns, hold +0.030 ns, 74.8 mW); the release run is recorded in runs/release_1_6.rst.
+Release 1.6 is signed off: `make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` at commit 282e1bc on its run's final database ended SIGNOFF PASS, with the project's twelve checks passing (runs/signoff_release_1_6.txt). Setup is +0.092 ns and hold +0.030 ns, against release margins of 0.030 and 0.010 ns, core_clk skew is 0.463 ns with the SRAM clock pins at the slow corner, and power is 74.8 mW. The run started from an empty build folder; its global routing stage was started four times while the diode placement was settled, and the content stamps of every stage equal those of the committed flow (runs/release_1_6.rst, section The layout run).
 
 Two project checks judge the antennas at the SRAMs, both in `make signoff`:
 
